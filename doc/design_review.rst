@@ -1,0 +1,156 @@
+BABBLER-VLC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification, and the testbench run or
+layout run that covers it. Runs named ``test=...`` are testbench runs;
+the others are flow runs recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Intra macroblocks at 3,200 bits with an MTU of 1,400 bytes give
+       three macroblocks a slice and a re-request at every close. At
+       ``LANES`` = 4 (T = 156) a 128-macroblock window takes 37,426
+       cycles against 32,000.
+     - high
+     - The throughput budget is derived at that design point and needs
+       T <= 124, so ``LANES`` = 6 (T = 116, 30,586 cycles).
+     - ``test=workload`` (``FIGURE mb_window_cycles``); trial synthesis
+       at 4 and 6 lanes in the run records
+   * - R2
+     - A slice at exactly the MTU after a committed macroblock grows by
+       its trailing byte; a run of 200 skipped macroblocks after 1,399
+       bytes adds ue(200) and the stop bit at the close.
+     - high
+     - Every macroblock, skipped ones too, is decided against the
+       projected size with the tail that a close after it adds.
+     - ``test=mtu_edges``; the MTU assertion in every run
+   * - R3
+     - A notice at inter macroblock 500 followed by a stale intra
+       macroblock 503 cannot be expressed by one resend address.
+     - high
+     - A re-request carries the slice start and the resend point; ingress
+       drops beats until the matching record.
+     - ``test=stale``; the protocol models
+   * - R4
+     - A macroblock larger than the MTU is closed before, starts a new
+       slice, is too large again, and so on without end.
+     - high
+     - The first macroblock of a slice always commits; oversize
+       macroblocks are counted; the MTU is clamped to 512 to 3,500 bytes.
+     - ``test=mtu_edges`` (MTU 512 with the largest and an oversize
+       macroblock); ``test=regs`` (clamps)
+   * - R5
+     - Nine macros 16.72 um wide do not fit the 78 um that two bank rows
+       of 197 um leave at the east end.
+     - high
+     - Context macros in one row in the middle band; see R13 for the
+       slice buffers at ``LANES`` = 6.
+     - the placed floorplan, its picture and the floorplan check
+   * - R6
+     - A P slice whose last macroblock is coded gets ue(0) at its close,
+       and the decoder reads the stop bit as another macroblock.
+     - medium
+     - mb_skip_run is written at a close only in a P slice with a nonzero
+       pending run.
+     - ``test=mtu_edges``; ``make conformance``
+   * - R7
+     - At the last column of a row the above-right is outside the
+       picture, so prediction uses the above-left, whose word was
+       overwritten when the macroblock before it committed.
+     - medium
+     - The above word of each macroblock is kept in a register as the
+       above-left of the next and survives a re-code.
+     - ``test=syntax``, ``test=narrow``; ``make conformance``
+   * - R8
+     - Releasing a bank on the first decision of a re-coded inter
+       macroblock lets ingress overwrite it; a stale macroblock dropped by
+       a re-request never gets a decision and keeps its bank.
+     - medium
+     - A bank is released on commit or when a re-request drops its
+       macroblock, never on a close.
+     - the protocol models' ownership invariant; ``test=mtu_edges``
+       (back-to-back closes under full input)
+   * - R9
+     - A 16-bit level beyond 2,063 has no legal Baseline code, and the
+       decoder used for conformance would accept a longer prefix.
+     - medium
+     - Levels are bounded at +-2,063; a lane saturates beyond and sets a
+       sticky error bit.
+     - ``test=levels`` (2,063, 2,064, -2,063, -32,768 at each
+       suffixLength)
+   * - R10
+     - A core reset at beat 60 of a 175-beat NAL unit leaves the DMA
+       without tlast; behind a synchronizer the handshake outputs stay
+       active for a few cycles after the pin.
+     - medium
+     - The DMA's stream port takes ``rst_n`` as its reset. The handshake
+       outputs fall on the edge at which the logic behind them enters
+       reset (see S3), so no transfer is taken by logic in reset.
+     - ``test=core_reset``, ``test=sys_reset``
+   * - R11
+     - With SDFH setup and clock-to-output, derate and skew, 720 to 820 ps
+       remain for logic, not 850; the fakeram's typical view counts 240 ps
+       after the 10% derate.
+     - medium
+     - 18 gate levels a stage; loop registers within 30 ps of skew; bank
+       read budgeted at 240 ps.
+     - placed timing at SS in the run records
+   * - R12
+     - Each block ends in a partial chunk, and nothing bounded the
+       packer's chunks per macroblock.
+     - medium
+     - The budget counts chunks (77 at most within Annex A); oversize
+       macroblocks are counted.
+     - ``test=workload``
+   * - R13
+     - At ``LANES`` = 6 the bank rows are 302.5 um long in a core about
+       314 um wide, so the slice buffers cannot stand in two columns of
+       two at the east end.
+     - high
+     - The slice buffers stand in one row of four in the middle band, east
+       of the context row.
+     - the placed floorplan and the floorplan check
+   * - S1
+     - The loop filter is on; macroblock n inherits QP 30 but rate control
+       chose 34. A close before n makes n the first of a slice. If the
+       record carries 34, the decoder filters n with 34 and the encoder
+       with 30.
+     - medium
+     - The record's QP is the QP_Y of the encoder's loop filter, which is
+       the inherited value when no mb_qp_delta is sent.
+     - ``test=mtu_edges``; ``make conformance``
+   * - S2
+     - After a core reset in mid-picture the first beats accepted are
+       blocks and records without picture fields; nothing says how the
+       stream resumes.
+     - medium
+     - After ``rst_n`` the ingress drops beats until a record with
+       ``pic_start``; the quantizer forgets unanswered re-requests.
+     - ``test=core_reset``
+   * - S3
+     - A handshake output gated by the raw reset pin changes inside a
+       running neighbour's setup window, and the path is untimed.
+     - medium
+     - The handshake outputs are driven from the synchronized reset, on
+       the edge at which the logic behind them enters reset.
+     - ``test=core_reset``, ``test=sys_reset``; the four-state reset
+       simulation
+   * - S4
+     - A register reset in mid-picture, or a picture start between two
+       related writes, loads reset values or a mix of old and new
+       settings.
+     - medium
+     - An ``APPLY`` write copies the registers into a snapshot that is
+       held stable during the crossing; without a new apply the core keeps
+       its shadow copy.
+     - ``test=sys_reset``, ``test=regs``

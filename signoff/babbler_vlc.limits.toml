@@ -1,0 +1,72 @@
+# babbler_vlc: limits from the BABBLER-VLC specification
+kind = "block"
+kit = "asap7"
+
+# planned size about 50,000 cells; the ceiling is twice that
+cells = 100000
+
+[timing]
+# crossings between sys_clk and clk are bounded by one core period
+max_delay_ns = 1.021
+
+# core clock 979.2 MHz, 30 ps setup and 8 ps hold uncertainty
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.021
+uncertainty_ns = [0.008, 0.030]
+
+# register port clock 200 MHz, asynchronous to clk
+[[timing.clock]]
+name = "sys_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# quantizer stream, west edge
+[[timing.port]]
+name = "q_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.510]
+against = "mean"
+
+# AXI4-Stream to the packet DMA, east edge
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.510]
+against = "mean"
+
+# register port on sys_clk, south edge
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+against = "mean"
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# static IR drop is judged at the slow corner with the stated macro powers
+[power]
+corner = "SS"
+macro_mw = { fakeram7_64x256 = 5.0, fakeram_256x64 = 3.0, fakeram7_128x64 = 2.0 }
+
+# sustained run: most cycles for any 128 consecutive macroblocks
+[[goal]]
+figure = "bench_mb_window_cycles"
+max = 32000
