@@ -435,6 +435,12 @@ a picture's first slice.
 Each notice and re-request is one transfer on the ``q_redo_`` handshake, in
 the order of the closes. A second one waits until the first is taken.
 
+The record of a picture's first macroblock is not accepted until every
+macroblock of the picture before it has committed, unless it is dropped
+after a re-request. Every notice and re-request therefore concerns the
+picture of the last record that the quantizer transferred before
+``q_redo_valid`` rose.
+
 Registers
 ---------
 

@@ -242,6 +242,8 @@ module vlc_ingress #(
   logic abandon;
   logic record_error;
 
+  // a picture start waits until every macroblock of the last picture is
+  // decided, so each notice and re-request belongs to the picture in flight
   assign header_wanted = wait_picture ? head_pic_start :
                          wait_redo ? head_mb_addr == redo_mb_reg && head_slice_mb == redo_slice_reg :
                          1'b1;
@@ -265,7 +267,7 @@ module vlc_ingress #(
           abandon = 1'b1;
         end else if (head_mb_kind == 3'd7) begin
           record_error = 1'b1;
-        end else if (fill_free) begin
+        end else if (fill_free && !(head_pic_start && set_busy != 2'b00)) begin
           take_record = 1'b1;
         end
       end else if (in_blocks) begin
