@@ -28,7 +28,7 @@ module vlc_header (
   output logic [7:0]            ctx_addr,
   output logic [191:0]          ctx_wdata,
   // verilator lint_off UNUSEDSIGNAL
-  // the upper context bits are written as zero and never read back
+  // the class and the spare context bits are written and never read back
   input  logic [191:0]          ctx_rdata,
   // verilator lint_on UNUSEDSIGNAL
 
@@ -68,11 +68,18 @@ module vlc_header (
   //   82:57    motion vector of the left 8x8 half, {mvy[11:0], mvx[13:0]},
   //            zero when intra
   //   108:83   motion vector of the right 8x8 half
-  //   191:109  zero
+  //   127:109  zero
+  //   143:128  first macroblock of the slice
+  //   146:144  macroblock class as coded: mb_kind of the record, and 2 for
+  //            a P_Skip record coded as P_L0_16x16
+  //   191:147  zero
   //
   // A skipped macroblock needs no mark of its own, because its TotalCoeff
-  // values are all 0 and its vectors are those of a 16x16 inter block.
+  // values are all 0 and its vectors are those of a 16x16 inter block. The
+  // left register holds bits 108:0 and the slice start.
   localparam int EDGE = 109;
+  localparam int SLICE = 128;
+  localparam int CLASS = 144;
 
   // sequence, step counts the cycles after start
   logic [3:0]  step;
@@ -80,6 +87,7 @@ module vlc_header (
   logic        set_sel;
   logic        first;
   logic [15:0] slice_start;
+  logic [15:0] own_slice;
 
   assign clear = start || flush;
 
@@ -100,6 +108,13 @@ module vlc_header (
       set_sel <= start_set;
       first <= start_first;
       slice_start <= start_slice_mb;
+    end
+  end
+
+  // the slice start for the context, held like the edges until step 1
+  always_ff @(posedge clk) begin
+    if (step == 4'd1) begin
+      own_slice <= slice_start;
     end
   end
 
@@ -215,8 +230,11 @@ module vlc_header (
   // registers of the committed macroblock, which hold until step 1.
   logic [EDGE-1:0] bottom_edge;
   logic [EDGE-1:0] right_edge;
+  logic [2:0]      coded_class;
 
-  assign ctx_wdata = {{(192 - EDGE){1'b0}}, bottom_edge};
+  assign coded_class = rec_kind == 3'd6 && !info_skip ? 3'd2 : rec_kind;
+  assign ctx_wdata = {{(192 - CLASS - 3){1'b0}}, coded_class, own_slice,
+                      {(SLICE - EDGE){1'b0}}, bottom_edge};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -238,19 +256,25 @@ module vlc_header (
   end
 
   logic [EDGE-1:0] above;
+  logic [15:0]     above_slice;
   logic [EDGE-1:0] left;
+  logic [15:0]     left_slice;
   logic            above_right_intra;
   logic [25:0]     above_right_mv;
+  logic [15:0]     above_right_slice;
   logic            above_left_intra;
   logic [25:0]     above_left_mv;
+  logic [15:0]     above_left_slice;
 
   always_ff @(posedge clk) begin
     if (step == 4'd3) begin
       above <= ctx_rdata[EDGE-1:0];
+      above_slice <= ctx_rdata[SLICE +: 16];
     end
     if (step == 4'd4) begin
       above_right_intra <= ctx_rdata[56];
       above_right_mv <= ctx_rdata[82:57];
+      above_right_slice <= ctx_rdata[SLICE +: 16];
     end
   end
 
@@ -260,7 +284,9 @@ module vlc_header (
     if (commit) begin
       above_left_intra <= above[56];
       above_left_mv <= above[108:83];
+      above_left_slice <= above_slice;
       left <= right_edge;
+      left_slice <= own_slice;
     end
   end
 
@@ -305,22 +331,27 @@ module vlc_header (
                        tc_cr[3], tc_cr[1], tc_cb[3], tc_cb[1],
                        tc_luma[15], tc_luma[13], tc_luma[7], tc_luma[5]};
 
-  // availability of A, B, C and D
+  // availability of A, B, C and D from the stored slice starts: A and D
+  // hold from step 4, B and C from step 5, stale from step 6
   logic [3:0] avail;
   logic       stale;
 
   vlc_header_avail u_avail (
-    .clk           (clk),
-    .load          (step == 4'd3),
-    .mb_addr       (rec_mb_addr),
-    .slice_actual  (slice_start),
-    .slice_assumed (rec_slice_mb),
-    .intra         (intra),
-    .column        (column),
-    .last_column   (last_column),
-    .width         (width),
-    .avail         (avail),
-    .stale         (stale)
+    .clk               (clk),
+    .step              (step),
+    .mb_addr           (rec_mb_addr),
+    .slice_actual      (slice_start),
+    .slice_assumed     (rec_slice_mb),
+    .intra             (intra),
+    .column            (column),
+    .last_column       (last_column),
+    .width             (width),
+    .left_slice        (left_slice),
+    .above_left_slice  (above_left_slice),
+    .above_slice       (above_slice),
+    .above_right_slice (above_right_slice),
+    .avail             (avail),
+    .stale             (stale)
   );
 
   // nC of every block

@@ -129,6 +129,7 @@ module vlc_header_syntax (
 
   // elements in syntax order, each one or two fields
   logic [7:0]            present;
+  logic                  open;
   logic [7:0]            ready;
   logic [7:0]            pending;
   logic [7:0]            pick;
@@ -146,12 +147,15 @@ module vlc_header_syntax (
     endcase
   end
 
-  // P_Skip waits for its prediction at step 8
-  assign ready[TYPE] = step >= 4'd5 && (kind != 3'd6 || step >= 4'd9);
-  assign ready[MODES] = step >= 4'd7;
-  assign ready[CHROMA] = step >= 4'd5;
+  // Nothing goes out before stale is known at step 6, and nothing after it
+  // when set. Only intra macroblocks are stale, and they send no mvd.
+  // P_Skip waits for its prediction at step 8.
+  assign open = step >= 4'd6 && !stale;
+  assign ready[TYPE] = open && (kind != 3'd6 || step >= 4'd9);
+  assign ready[MODES] = open && step >= 4'd7;
+  assign ready[CHROMA] = open;
   assign ready[MVD +: 4] = mvd_valid;
-  assign ready[TAIL] = step >= 4'd5;
+  assign ready[TAIL] = open;
 
   // P_8x8 appends four sub_mb_type ue(0)
   assign slot_value[TYPE] = {kind == 3'd5 ? 32'hF : 32'd0, 26'd0, type_code};
@@ -186,7 +190,7 @@ module vlc_header_syntax (
     if (rst || clear) begin
       pending <= 8'd0;
     end else if (step == 4'd4) begin
-      pending <= stale ? 8'd0 : present;
+      pending <= present;
     end else if (step == 4'd8 && kind == 3'd6 && skip_match) begin
       pending <= 8'd0;
     end else if (accept && (pick & ready) != 8'd0) begin
