@@ -7,8 +7,8 @@ module vlc_reset_sync (
 
   logic rst_synced;
 
-  // The scan flops of the kit have no reset pin, so both stages are plain
-  // flops. The reset therefore needs a running clock to assert and release.
+  // the scan flops of the kit have no reset pin, so both stages are plain
+  // flops and the reset needs a running clock to assert and to release
   vlc_sync u_sync (
     .clk (clk),
     .rst (1'b0),
