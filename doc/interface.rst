@@ -257,7 +257,11 @@ With ``q_header`` = 1, ``q_data`` holds one header record:
    * - 73
      - ``p_picture``
      - 1: P slices, 0: I slices
-   * - 79:74
+   * - 74
+     - ``pic_end``
+     - the record of the picture's last macroblock, address ``PIC_SIZE``
+       width x height - 1
+   * - 79:75
      - reserved
      - zero
    * - 87:80
@@ -435,11 +439,14 @@ a picture's first slice.
 Each notice and re-request is one transfer on the ``q_redo_`` handshake, in
 the order of the closes. A second one waits until the first is taken.
 
-The record of a picture's first macroblock is not accepted until every
-macroblock of the picture before it has committed, unless it is dropped
-after a re-request. Every notice and re-request therefore concerns the
-picture of the last record that the quantizer transferred before
-``q_redo_valid`` rose.
+Pictures are separated by a barrier at the port. After the last beat of a
+picture (the last block of the record with ``pic_end``, or that record when
+it has no blocks), ``q_ready`` stays 0 while any macroblock of the picture
+is undecided and no resent record is awaited, and while a notice or
+re-request waits on the ``q_redo_`` port. Every notice and re-request
+therefore concerns the picture of the last record that the quantizer
+transferred. The last beat itself may have to wait one cycle more than
+other beats, because ``q_ready`` comes from a register.
 
 Registers
 ---------

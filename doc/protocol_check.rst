@@ -140,6 +140,22 @@ also pass with a barrier without the second condition when the quantizer
 ties a transfer to the last record it sent before ``q_redo_valid`` rose.
 ``HOLD`` = 1 reproduces the first counterexample.
 
+The RTL implements this barrier in ``vlc_ingress`` with the ``pic_end`` bit
+of the header record. Ingress counts every beat transferred at the port,
+dropped ones included, and takes each macroblock's block count from the
+``mb_kind`` and ``cbp`` of its record, so it knows the picture's last beat
+when that beat reaches the port register. Because ``q_ready`` comes from a
+register, it is 1 at most every other cycle while the next beat may be the
+last of a picture: when a record is due, when one block of the ``pic_end``
+macroblock remains, before a resent record and after a core reset. After
+the last beat, ``q_ready`` stays at 0 while a notice or re-request waits on
+the port, and, unless a resent record is awaited, while a beat of the
+picture waits in ingress or a bank set is in use. A set is in use from its
+record until its macroblock commits or a re-request drops it, so this
+covers every undecided macroblock that is not to be resent. The next beat
+transferred, from a resend or from the next picture, opens the barrier, and
+a core reset clears it.
+
 *Test case* ``picture_end_rerequest``: two pictures of 2 x 2 macroblocks,
 intra macroblock 2 and inter macroblocks elsewhere, an MTU at which
 macroblock 2 closes, and no idle quantizer cycles, so that the next

@@ -416,10 +416,11 @@ def coverage(result):
 
 def beat_lines(case, generator):
     lines = []
+    last = case.width * case.height - 1
     for picture_index, picture in enumerate(case.pictures):
-        for addr in range(case.width * case.height):
+        for addr in range(last + 1):
             for mb in generator.versions_of(picture_index, addr):
-                for header, word in macroblock_beats(mb, addr == 0, picture):
+                for header, word in macroblock_beats(mb, addr == 0, picture, addr == last):
                     lines.append(f'{picture_index:04x} {addr:04x} {mb.pattern:02x} {header:x} {word:064x}')
     return lines
 

@@ -64,11 +64,12 @@ def coded_slots(kind, place):
     return range(0, 16), 16
 
 
-def pack_header(mb, pic_start, picture, slice_mb=0):
+def pack_header(mb, pic_start, picture, slice_mb=0, pic_end=False):
     word = mb.addr & 0xFFFF
     word |= (slice_mb & 0xFFFF) << 16
     word |= mb.kind << 32
     word |= int(pic_start) << 35
+    word |= int(pic_end) << 74
     word |= mb.qp << 36
     if mb.kind != P_SKIP:
         word |= (mb.cbp_luma | mb.cbp_chroma << 4) << 42
@@ -131,8 +132,8 @@ def unpack_block(word):
     return [signed16(word >> (16 * slot) & 0xFFFF) for slot in range(16)]
 
 
-def macroblock_beats(mb, pic_start, picture):
-    beats = [(1, pack_header(mb, pic_start, picture))]
+def macroblock_beats(mb, pic_start, picture, pic_end=False):
+    beats = [(1, pack_header(mb, pic_start, picture, pic_end=pic_end))]
     for place in block_places(mb.kind, mb.cbp_luma, mb.cbp_chroma):
         beats.append((0, pack_block(mb.blocks[place])))
     return beats

@@ -84,6 +84,7 @@ module babbler_vlc #(
   logic                     redo_set;
   logic [15:0]              redo_mb;
   logic [15:0]              redo_slice_mb;
+  logic                     redo_posted;
   logic                     format_err;
 
   vlc_ingress #(
@@ -118,6 +119,7 @@ module babbler_vlc #(
     .redo_set      (redo_set),
     .redo_mb       (redo_mb),
     .redo_slice_mb (redo_slice_mb),
+    .redo_posted   (redo_posted),
     .format_err    (format_err)
   );
 
@@ -308,6 +310,7 @@ module babbler_vlc #(
     .q_redo_stream   (q_redo_stream),
     .q_redo_slice_mb (q_redo_slice_mb),
     .q_redo_mb       (q_redo_mb),
+    .redo_posted     (redo_posted),
     .format_err      (format_err),
     .ev_commit       (ev_commit),
     .ev_slice        (ev_slice),

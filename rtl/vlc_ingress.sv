@@ -35,6 +35,7 @@ module vlc_ingress #(
   input  logic                     redo_set,
   input  logic [15:0]              redo_mb,
   input  logic [15:0]              redo_slice_mb,
+  input  logic                     redo_posted,
 
   output logic                     format_err
 );
@@ -149,13 +150,19 @@ module vlc_ingress #(
 
   // a beat can still land in the edge register after ready falls, so ready
   // leaves room for that beat and for one more
+  logic ready_room;
+  logic ready_pause;
+  logic barrier_hold;
+
+  assign ready_room = ({1'b0, skid_count_next} + {2'd0, ready_reg}) <= 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= 2'd0;
       ready_reg <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready_reg <= ({1'b0, skid_count_next} + {2'd0, ready_reg}) <= 3'd1;
+      ready_reg <= ready_room && !ready_pause && !barrier_hold;
     end
   end
 
@@ -181,6 +188,96 @@ module vlc_ingress #(
     end
   end
 
+  // picture barrier, counting every beat transferred at the port
+  logic [2:0]  edge_mb_kind;
+  logic [5:0]  edge_cbp;
+  logic        edge_pic_end;
+  logic        edge_none;
+  logic        edge_one;
+  logic [4:0]  port_left;
+  logic        port_end;
+  logic        next_header;
+  logic        next_final;
+  logic        final_seen;
+  logic        barrier_armed;
+  logic        armed_next;
+  logic        picture_busy;
+  logic        port_resend;
+  logic        resend_next;
+  logic        wait_picture;
+  logic [15:0] redo_mb_reg;
+  logic [15:0] redo_slice_reg;
+  logic [1:0]  set_busy;
+
+  assign edge_mb_kind = edge_data[34:32];
+  assign edge_cbp = edge_data[47:42];
+  assign edge_pic_end = edge_data[74];
+  assign edge_none = edge_mb_kind == 3'd6 || (edge_mb_kind != 3'd1 && edge_cbp == 6'd0);
+  assign edge_one = edge_mb_kind == 3'd1 && edge_cbp == 6'd0;
+
+  always_comb begin
+    if (edge_valid && edge_header) begin
+      next_header = edge_none;
+      next_final = edge_one && edge_pic_end;
+      final_seen = edge_none && edge_pic_end;
+    end else if (edge_valid) begin
+      next_header = port_left <= 5'd1;
+      next_final = port_left == 5'd2 && port_end;
+      final_seen = port_left == 5'd1 && port_end;
+    end else begin
+      next_header = port_left == 5'd0;
+      next_final = port_left == 5'd1 && port_end;
+      final_seen = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_left <= 5'd0;
+      port_end <= 1'b0;
+    end else if (edge_valid) begin
+      if (edge_header) begin
+        port_left <= block_count(edge_mb_kind, edge_cbp);
+        port_end <= edge_pic_end;
+      end else if (port_left != 5'd0) begin
+        port_left <= port_left - 5'd1;
+      end
+    end
+  end
+
+  // any beat after the final one belongs to a resend or to the next picture
+  assign armed_next = edge_valid ? final_seen : barrier_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      barrier_armed <= 1'b0;
+    end else begin
+      barrier_armed <= armed_next;
+    end
+  end
+
+  // resent record awaited at the port, up to its transfer
+  assign resend_next = redo_valid
+                    || (port_resend && !(edge_valid && edge_header
+                                         && edge_data[15:0] == redo_mb_reg
+                                         && edge_data[31:16] == redo_slice_reg));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_resend <= 1'b0;
+    end else begin
+      port_resend <= resend_next;
+    end
+  end
+
+  // a beat that may be a picture's final one is followed by a cycle without
+  // ready, since ready is registered; before a resent record or after a core
+  // reset any beat may be a header
+  assign ready_pause = ready_reg && (next_header || next_final || resend_next || wait_picture);
+
+  assign picture_busy = set_busy != 2'b00 || skid_count != 2'd0 || edge_valid;
+  assign barrier_hold = armed_next && (redo_posted || (picture_busy && !resend_next));
+
   // record fields of the head beat
   logic [15:0] head_mb_addr;
   logic [15:0] head_slice_mb;
@@ -197,10 +294,7 @@ module vlc_ingress #(
   assign head_nblocks = block_count(head_mb_kind, head_cbp);
 
   // fill state
-  logic                 wait_picture;
   logic                 wait_redo;
-  logic [15:0]          redo_mb_reg;
-  logic [15:0]          redo_slice_reg;
   logic                 fill_set;
   logic                 in_blocks;
   logic [2:0]           fill_mb_kind;
@@ -210,7 +304,6 @@ module vlc_ingress #(
   logic [LANE_BITS-1:0] block_lane;
   logic [WORD_BITS-1:0] block_word;
 
-  logic [1:0] set_busy;
   logic [1:0] set_header_done;
   logic [1:0] set_blocks_done;
   logic [2:0] set_mb_kind [2];
@@ -242,8 +335,6 @@ module vlc_ingress #(
   logic abandon;
   logic record_error;
 
-  // a picture start waits until every macroblock of the last picture is
-  // decided, so each notice and re-request belongs to the picture in flight
   assign header_wanted = wait_picture ? head_pic_start :
                          wait_redo ? head_mb_addr == redo_mb_reg && head_slice_mb == redo_slice_reg :
                          1'b1;
@@ -253,6 +344,7 @@ module vlc_ingress #(
                   && !(count_valid && count_set == fill_set)
                   && !(store_valid && store_set == fill_set);
 
+  // a picture start also waits at the head until both sets are free
   always_comb begin
     take_record = 1'b0;
     take_block = 1'b0;

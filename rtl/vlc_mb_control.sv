@@ -71,6 +71,7 @@ module vlc_mb_control #(
   output logic [3:0]              q_redo_stream,
   output logic [15:0]             q_redo_slice_mb,
   output logic [15:0]             q_redo_mb,
+  output logic                    redo_posted,
 
   input  logic                    format_err,
   output logic                    ev_commit,
@@ -295,6 +296,7 @@ module vlc_mb_control #(
   end
 
   assign q_redo_valid = redo_valid_reg & ~rst;
+  assign redo_posted = redo_valid_reg;
 
   always_ff @(posedge clk) begin
     if (issue_redo) begin
