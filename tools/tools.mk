@@ -1,0 +1,43 @@
+# tool commands and kit files, included by the top-level Makefile
+
+THREADS ?= 6
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# slow corner, LVT first because the first file sets the units and the flops
+SLOW_LIBS := $(foreach vt,L R,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(LEF_DIR)/$(m).lef)
+
+# DFFHQx4 has no scan twin, and the scan flops come in only at the swap after the floorplan
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*
+
+export PLATFORM_DIR LIB_DIR THREADS
+export SLOW_LIBS_LIST := $(SLOW_LIBS)
+export MACRO_LIBS_LIST := $(MACRO_LIBS)
+export LEF_LIST := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export DONT_USE_LIST := $(DONT_USE)
+
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+PNR = $(LAYPNR) -exit -no_init
+SNAPSHOT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
+
+CHECK_LOG = tools/check_log.sh
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -no_splash
+PROVE = tools/eqcheck.sh
