@@ -1,0 +1,97 @@
+TOP := babbler_vlc
+LANES ?= 6
+BUILD ?= build/$(TOP)
+
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SETUP := flow/$(TOP)/setup.tcl
+
+.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage is redone when the hash of its inputs changes, whatever their dates. Each stamp holds the
+# hash of its own inputs and of the stamp before it.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; cat $(1) | sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis, from a copy of the RTL that the equivalence check reads too
+$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(TOP) $(LANES) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
+	rm -rf $(BUILD)/synth_stages $(BUILD)/synth_rtl
+	mkdir -p $(BUILD)/synth_rtl
+	cp --parents $(RTL_FILES) $(BUILD)/synth_rtl
+	printf '$(BUILD)/synth_rtl/%s\n' $(RTL_FILES) > $(BUILD)/synth.files
+	$(SYNTHESIZE) $(TOP) $(LANES) $(BUILD)/synth.files $(BUILD) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(CHECK_LOG) synth $(BUILD)/synth.log
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth.log
+
+synth: $(BUILD)/synth.v
+
+# floorplan, pins, taps, power grid and scan flops
+FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(SETUP) \
+	flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl $(CONSTRAINTS) tools/tools.mk
+$(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(LEF_LIST))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp | $(BUILD)/synth.v
+	STAGE_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v $(PNR) flow/$(TOP)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
+		|| { tail -30 $(BUILD)/floorplan.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/floorplan.log
+	@grep '^outline:' $(BUILD)/floorplan.log
+
+floorplan: $(BUILD)/floorplan.odb
+
+# global placement, scan stitching, timing-driven placement and legalization
+PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl \
+	$(SETUP) flow/$(TOP)/place.tcl $(CONSTRAINTS)
+$(BUILD)/placed.stamp: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),)
+
+$(BUILD)/placed.odb: $(BUILD)/placed.stamp | $(BUILD)/floorplan.odb
+	STAGE_DIR=$(BUILD) $(PNR) flow/$(TOP)/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/place.log
+	@cat $(BUILD)/placed.summary
+
+place: $(BUILD)/placed.odb
+
+# placed layout picture
+runs/$(TOP)_placed.png: $(BUILD)/placed.stamp | $(BUILD)/placed.odb
+	DEF=$(BUILD)/placed.def IMAGE=$@ $(SNAPSHOT) flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+
+picture: runs/$(TOP)_placed.png
+
+# floorplan and scan targets held against the placed layout and the flow's settings
+check-floorplan: $(BUILD)/placed.odb
+	STAGE_DIR=$(BUILD) DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN) checks/floorplan_check.tcl
+
+ci-flow: place check-floorplan
+
+# placed netlist against the RTL
+equivalence: $(BUILD)/placed.odb
+	$(PROVE) $(TOP) $(LANES) $(BUILD)/placed.v $(BUILD)/synth.files $(BUILD)/synth_stages $(BUILD)/equivalence
+
+# sign-off's early checks on the placed layout
+early: $(BUILD)/placed.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+# cell counts at four and six lanes
+trial:
+	$(MAKE) synth LANES=4 BUILD=build/trial/lanes4
+	$(MAKE) synth LANES=6 BUILD=build/trial/lanes6
+
+clean-flow:
+	rm -rf $(BUILD) build/trial
+
+# model, vectors, bench and sign-off targets
+-include $(wildcard mk/*.mk)

@@ -1,0 +1,47 @@
+set top babbler_vlc
+
+# outline
+set target_utilization 0.54
+set aspect_ratio 1.6
+set core_margin 2.16
+set row_grid 2.16
+set column_grid 0.432
+set track_grid 0.048
+
+# macro arrangement
+set macro_clearance 14.0
+set lane_channel 25.0
+set memory_channel 20.0
+set ingress_width 40.0
+set writer_width 24.0
+set macro_halo 2.0
+set mouth_depth 8.0
+set lane_master fakeram7_64x256
+set header_master fakeram7_128x64
+set context_master fakeram_256x64
+
+# pins
+set pin_layer_west_east M4
+set pin_layer_south M5
+set pin_spacing 0.096
+
+# power grid
+set rail_width 0.018
+set macro_strap_width 0.12
+set macro_strap_spacing 0.072
+set macro_strap_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set core_chains 16
+set register_chains 1
+set scan_flop SDFH
+set plain_flop DFFHQN
+
+# placement
+set place_density 0.60

@@ -1,0 +1,33 @@
+proc read_views {} {
+    set_thread_count $::env(THREADS)
+    foreach lef $::env(LEF_LIST) {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(SLOW_LIBS_LIST) $::env(MACRO_LIBS_LIST)] {
+        read_liberty $lib
+    }
+}
+
+proc read_timing {mode} {
+    read_sdc constraints/$mode.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
+}
+
+proc write_stage {name} {
+    set dir $::env(STAGE_DIR)
+    write_db $dir/$name.odb
+    write_def $dir/$name.def
+    write_verilog $dir/$name.v
+}
