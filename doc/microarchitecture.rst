@@ -19,8 +19,9 @@ Conventions
   them left-aligned, the first bit of the stream in bit 63, and ``bits``
   (7 bits, 1 to 64) gives their count; the bits below are 0. ``last`` marks
   the final chunk of a block or of a header.
-* ``LANES`` (3 to 6) is a parameter of the top; block k of a macroblock goes
-  to lane k mod ``LANES`` and to word k div ``LANES`` of that lane's bank.
+* ``LANES`` (4 to 6) is a parameter of the top; block k of a macroblock goes
+  to lane k mod ``LANES`` and to word k div ``LANES`` of that lane's bank,
+  which ``cmd_word`` (3 bits) addresses.
 
 Data flow
 ---------
@@ -233,7 +234,36 @@ Header unit (``vlc_header``)
      - drop the macroblock in progress
 
 The top-row context word of column c is written only when the macroblock
-in column c commits. The above word read for a macroblock is kept in a
+in column c commits. ``commit`` must come no later than the next ``start``
+(the same cycle is allowed). The word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - luma TotalCoeff of the bottom row, column i in bits 5i+4:5i
+   * - 39:20
+     - Cb and Cr TotalCoeff of the bottom row, two columns each
+   * - 55:40
+     - Intra4x4PredMode of the bottom row (2 unless I_NxN)
+   * - 56
+     - intra
+   * - 108:57
+     - motion vectors of the left and right 8x8 halves, {mvy[11:0],
+       mvx[13:0]} each
+   * - 143:128
+     - first macroblock of the slice that the macroblock belongs to
+   * - 146:144
+     - macroblock class as coded (the record's kind, 2 for a P_Skip coded
+       as P_L0_16x16)
+
+Availability of B, C and D is taken from the stored slice start of the
+neighbour's column word, and of A from the left register's copy; the
+stale check compares that with the availability that the record's
+``slice_mb`` gives by address. ``info_valid`` comes 6 cycles after
+``start``, 9 for a P_Skip record. The above word read for a macroblock is kept in a
 register as the above-left word of the next one, and is not replaced by a
 re-code.
 
@@ -295,17 +325,35 @@ Packer (``vlc_packer``)
      - 10
      - read pointer of the NAL writer; the packer stalls while it lacks room
 
-The packer saves the write pointer, accumulator, bit count, projected
-emulation count and pending skip run at the start of every macroblock, and
-restores them on a close.
+The packer saves the write pointer, accumulator, bit count, slice word
+count, emulation count with its zero-run state and the pending skip run at
+the start of every macroblock, and restores them on a close. ``dec_valid``
+comes on the fourth edge after the last chunk. ``flush`` drops a
+macroblock between its acceptance and its decision. The NAL writer reads
+the slice buffer through ``rd_valid``, ``rd_ready`` and ``rd_word``, with
+``rd_data`` two cycles later; a write wins over a read of the same macro.
+The packer stalls once 1,008 of the 1,024 words are in use.
 
 NAL writer (``vlc_nal_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Takes slices from the packer in order, reads their words from the slice
 buffer, writes the NAL header byte, inserts emulation-prevention bytes and
-drives ``m_axis_``. It sustains at least four input bytes a cycle while
-``m_axis_tready`` is 1.
+drives ``m_axis_``. It sustains five to seven input bytes a cycle while
+``m_axis_tready`` is 1 (five on all-zero data). ``m_axis_tready`` goes
+straight from the pin to the load enables of the output register and its
+skid register.
+
+Port barrier
+~~~~~~~~~~~~
+
+Ingress counts the beats at its edge register, so it knows when the last
+beat of the record with ``pic_end`` has been transferred. From then on
+``q_ready`` stays 0 while ``redo_posted`` (a notice or re-request waits on
+the ``q_redo_`` port) is 1, or while no resent record is awaited and a
+beat or a bank set of the picture is still in use. Because ``q_ready`` is
+registered, it is 0 for one cycle after every beat that could be a
+picture's last one, which costs about one cycle a macroblock.
 
 Registers (``vlc_regs``, ``vlc_cdc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

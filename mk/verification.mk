@@ -1,0 +1,30 @@
+# reference model, vectors, conformance, bench and protocol models
+
+CASES_DIR := tests/cases
+MODEL_SOURCES := $(wildcard model/*.py)
+
+.PHONY: vectors check-vectors conformance selftest bench bench-signoff model signoff
+
+selftest:
+	$(PYTHON) model/selftest.py
+
+vectors:
+	$(PYTHON) model/make_cases.py --out $(CASES_DIR)
+
+# the committed vectors must be what the model writes now
+check-vectors:
+	rm -rf build/vectors
+	$(PYTHON) model/make_cases.py --out build/vectors
+	diff -r -q $(CASES_DIR) build/vectors --exclude README.rst
+
+conformance:
+	$(PYTHON) model/conformance.py --out build/conformance
+
+bench-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench $(SIGNOFF_BENCH_EXTRA)
+
+model:
+	sh model/murphi/run.sh build/murphi
+
+signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml
