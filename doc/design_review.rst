@@ -114,8 +114,9 @@ the others are flow runs recorded under ``runs/``.
      - ``test=workload``
    * - R13
      - At ``LANES`` = 6 the bank rows are 302.5 um long in a core about
-       314 um wide, so the slice buffers cannot stand in two columns of
-       two at the east end.
+       325 um wide, so the slice buffers cannot stand in two columns of
+       two at the east end, and stacked two high in the middle band they
+       need a core of 46% utilization.
      - high
      - The slice buffers stand in one row of four in the middle band, east
        of the context row.

@@ -134,9 +134,13 @@ close costs one wasted attempt T and the encoder core's answer time R =
 
     128 T + 43 (T + R) <= 32,000, so T <= 124.
 
-Only ``LANES`` = 6 meets it (30,586 cycles). Trial synthesis counted the
-cells at 4 and at 6 lanes (see the run records); ``LANES`` is set to 6,
-the only value that meets the budget.
+Only ``LANES`` = 6 meets it (30,586 cycles). Trial synthesis counted
+63,720 cells at four lanes and 81,787 at six (run record *Trial synthesis
+at four and six lanes*), so ``LANES`` is set to 6, the only value that
+meets the budget. The planned size is corrected from 50,000 to about
+83,000 cells, of which a fifth are buffers and inverters; the ceiling stays
+at 100,000. The testbench's sustained run measures 29,989 cycles for the
+slowest window of 128 macroblocks.
 
 Memories
 --------
@@ -221,9 +225,8 @@ Floorplan
 
 The outline is a 1.6:1 rectangle, long side east-west, sized for 54%
 starting utilization. The macros take 12 x 1,556 + 2 x 361 + 7 x 702 =
-24,310 um2. With an estimated 9,000 um2 of cells, the core is
-(24,310 + 9,000) / 0.54 = 61,700 um2, or about 314 x 196 um. The first
-synthesis sets the real figure (see the run records).
+24,310 um2. The first synthesis gave 11,403 um2 of cells, so the core is
+(24,310 + 11,403) / 0.54 = 66,140 um2, or about 325 x 203 um.
 
 Data flows from west to east:
 
@@ -233,7 +236,7 @@ Data flows from west to east:
   holds the lane, so it is 2 x 33.25 + 25 = 91.5 um wide; the cells stand
   14 um apart. A row is 3 x 91.5 + 2 x 14 = 302.5 um long and starts at
   the west edge.
-* The band between the rows is 196 - 2 x 46.8 = 102.4 um high, or 74.4 um
+* The band between the rows is 203 - 2 x 46.8 = 109.4 um high, or 81.4 um
   clear of the 14 um keep-outs. It holds the ingress next to the ``q_``
   pins on the west edge, the two header memories beside it, the write-data
   registers of each lane and the header unit.
@@ -247,10 +250,11 @@ Data flows from west to east:
   south edge, ``clk`` near its middle, and the reset, test and scan pins
   beside them.
 
-The bank rows leave only about 11 um east of them at this size, so the
+The bank rows leave only about 22 um east of them at this size, so the
 slice buffers cannot stand in two columns of two at the east end as an
-earlier plan had them; one row of four in the middle band fits in its
-74.4 um of clear height.
+earlier plan had them. Stacked two high in the middle band they would need
+2 x 42 + 14 + 2 x 14 = 126 um of band, which only a core of 46%
+utilization gives; one row of four fits in the 81.4 um of clear height.
 
 Macros sit flush with the core edge or at least 14 um from it and from
 each other, on the placement grid, unrotated or mirrored about the y axis
