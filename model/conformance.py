@@ -210,7 +210,12 @@ def check_case(name, config, units, result, out_dir, motion):
             failures.append(f'stream {stream}: {size} bytes decoded, expected {len(pictures)} frames of {frame_bytes}')
             continue
 
-        maps = decoder_maps(path, width, height)
+        # the decoder's other threads can cut a row of its debug text in two, so a map of the
+        # wrong shape is read again a few times before it counts as a failure
+        for attempt in range(4):
+            maps = decoder_maps(path, width, height)
+            if len(maps) == len(pictures) and all(len(rows) == height for rows in maps):
+                break
         if len(maps) != len(pictures) or any(len(rows) != height for rows in maps):
             failures.append(f'stream {stream}: decoder printed {len(maps)} macroblock maps for {len(pictures)} frames')
             continue
