@@ -45,8 +45,8 @@ module vlc_lane (
   logic [3:0]   scan_step;
 
   // command and bank read
-  // The read is issued in the cycle of the handshake, so the block's data
-  // lands in the capture register one cycle later.
+  // the read is issued in the handshake cycle, so the block lands in its
+  // capture register one cycle later
   assign cmd_ready = ~pending & ~rst;
   assign accept = cmd_valid & cmd_ready;
   assign bank_ce = {accept & cmd_set, accept & ~cmd_set};
@@ -128,9 +128,8 @@ module vlc_lane (
     end
   end
 
-  // level magnitudes, saturated to 2,063
-  // For a negative level the inverted word is already the magnitude less
-  // one, so only positive levels need the decrement.
+  // level magnitudes less one, saturated to 2,063
+  // the inverted word of a negative level is already its magnitude less one
   logic [15:0]       position_neg;
   logic [15:0]       position_one;
   logic [15:0]       position_sat;
@@ -160,9 +159,9 @@ module vlc_lane (
     end
   end
 
-  // A first level after fewer than three trailing ones is coded one
+  // the first level after fewer than three trailing ones is coded one
   // magnitude lower, and only positions 15 and 14 reach the scan without a
-  // cycle to decrement it.
+  // spare cycle to decrement it
   function automatic logic [11:0] less_two(input logic [11:0] low, input logic neg, input logic sat);
     logic [11:0] folded;
     folded = low ^ {12{neg}};
@@ -185,8 +184,8 @@ module vlc_lane (
   endfunction
 
   // TotalCoeff and the highest coefficient
-  // The positions below the highest coefficient are kept left-aligned, so
-  // every run_before is a count of leading zeros.
+  // the positions below the highest coefficient are kept left-aligned, so
+  // every run_before is a count of leading zeros
   logic [4:0]  total_coeff;
   logic [4:0]  top_gap;
   logic [15:0] below_top;
@@ -274,9 +273,9 @@ module vlc_lane (
   assign load = pending & landed & ~scan_busy & advance & ~flush;
 
   // position 15 at load
-  // Position 15 takes its suffixLength step in the load cycle, straight from
-  // the capture register, so that the last position is coded 15 cycles
-  // later. Its codeword follows a cycle later from the lead registers.
+  // position 15 takes its suffixLength step in the load cycle, straight from
+  // the capture register, so that position 0 is coded 15 cycles later, and
+  // its codeword is made a cycle later from the lead registers
   logic       lead_level;
   logic [1:0] count_after_lead;
   logic       open_after_lead;
@@ -442,8 +441,8 @@ module vlc_lane (
   end
 
   // TrailingOnes from the quarter summaries
-  // TrailingOnes arrives late, so coeff_token is looked up for all four
-  // values and selected after.
+  // TrailingOnes settles late, so coeff_token is looked up for all four
+  // values and selected after
   logic [2:0]       upper_half;
   logic [2:0]       lower_half;
   logic [1:0]       trailing_ones;
@@ -504,9 +503,8 @@ module vlc_lane (
   end
 
   // total_zeros and run_before
-  // These depend only on the positions of the coefficients, so they are
-  // found apart from the levels, one coefficient a cycle from the highest
-  // down, and are complete before the last level is placed.
+  // these depend only on where the coefficients are, so they are found apart
+  // from the levels, one coefficient a cycle, and are ready before position 0
   logic [4:0]  run_gap;
   logic [15:0] run_mask;
   logic [3:0]  run_zeros_left;

@@ -7,8 +7,8 @@ module vlc_lane_coeff_token (
 );
 
   // coeff_token by Table 9-5 of the H.264 Recommendation
-  // Columns 0 to 2 are the variable-length codes for nC below 8, column 3 is
-  // the 6-bit fixed-length code and column 4 is chroma DC (nC = -1).
+  // columns 0 to 2 are the variable-length codes for nC below 8, column 3 is
+  // the 6-bit fixed-length code and column 4 is chroma DC (nC = -1)
 
   function automatic logic [20:0] token(input int size, input logic [15:0] bits);
     return {5'(size), bits << (16 - size)};

@@ -48,10 +48,9 @@ module vlc_lane_pack (
   logic         take;
 
   // operands of this cycle
-  // The first cycle of a block starts from coeff_token and places the
-  // highest-frequency coefficient ahead of the next one, so it takes two
-  // elements. The last cycle places total_zeros and run_before after the
-  // last coefficient.
+  // the first cycle of a block starts from coeff_token and places positions
+  // 15 and 14, and the last places position 0 and then total_zeros and
+  // run_before
   always_comb begin
     if (element_first) begin
       base_word = {head_word, 48'b0};
@@ -115,8 +114,8 @@ module vlc_lane_pack (
   end
 
   // chunk queue
-  // At most two chunks enter a cycle, so the pipeline advances only while
-  // two places are free.
+  // up to two chunks enter in a cycle, so the pipeline advances only while
+  // two places are free
   assign advance = queue_count <= 3'd2;
   assign pop = ch_valid & ch_ready;
 
