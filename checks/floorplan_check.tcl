@@ -164,11 +164,52 @@ foreach blockage [$block getBlockages] {
         incr mouths
     }
 }
-set expected [expr {2 * $north_lanes + 2 * ($north_lanes - 1) + 4}]
+set middle_macros 0
+foreach inst $macros {
+    if {[regexp {ctx|sb} [$inst getName]]} {
+        incr middle_macros
+    }
+}
+set expected [expr {2 * $north_lanes + 2 * ($north_lanes - 1) + 2 * ($middle_macros - 1)}]
 if {$mouths != $expected} {
     lappend faults "$mouths soft blockages over channel mouths, $expected expected"
 }
 verdict keep-outs $faults "($mouths channel mouths)"
+
+# middle band: the context row and the slice-buffer row of four at one height within the band's clear
+# height, the slice buffers east of the context row and packed within the 14 um clearances
+set faults {}
+set rows {ctx {} sb {}}
+foreach inst $macros {
+    if {[regexp {(ctx|sb)} [$inst getName]]} {
+        dict lappend rows [regexp -inline {ctx|sb} [$inst getName]] [$inst getBBox]
+    }
+}
+set heights [lsort -integer -unique [lmap box [concat {*}[dict values $rows]] { $box yMin }]]
+set row_y0 [lindex $heights 0]
+if {[llength $heights] != 1} {
+    lappend faults "context and slice-buffer macros at [llength $heights] heights"
+} elseif {[um [expr {$row_y0 - $core_y0}]] < $band_bottom + $macro_clearance - 0.001 ||
+          [um [expr {[[lindex [dict get $rows sb] 0] yMax] - $core_y0}]] > $band_top - $macro_clearance + 0.001} {
+    lappend faults "middle row outside the band's clear height"
+}
+set context_x1 [tcl::mathfunc::max {*}[lmap box [dict get $rows ctx] { $box xMax }]]
+set buffer_x0 [tcl::mathfunc::min {*}[lmap box [dict get $rows sb] { $box xMin }]]
+set buffer_x1 [tcl::mathfunc::max {*}[lmap box [dict get $rows sb] { $box xMax }]]
+set buffer_count [llength [dict get $rows sb]]
+set buffer_width [um [[lindex [dict get $rows sb] 0] getDX]]
+if {$buffer_count != 4} {
+    lappend faults "$buffer_count slice buffers"
+}
+if {$context_x1 >= $buffer_x0} {
+    lappend faults "slice buffers not east of the context row"
+}
+set span [um [expr {$buffer_x1 - $buffer_x0}]]
+if {$span > $buffer_count * $buffer_width + ($buffer_count - 1) * ($macro_clearance + $column_grid) + 0.001} {
+    lappend faults "slice-buffer row [format %.2f $span] um long"
+}
+verdict middle-band $faults [format "(row at y %.2f um, slice buffers %.2f um long, %.2f um from the east edge)" \
+    [um [expr {$row_y0 - $core_y0}]] $span [um [expr {$core_x1 - $buffer_x1}]]]
 
 # pin sides
 set faults {}

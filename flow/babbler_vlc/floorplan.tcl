@@ -47,14 +47,14 @@ for {set cell 0} {$cell < $north_lanes} {incr cell} {
 }
 set row_width [expr {[lindex $lane_x end 1] + $bank_width}]
 
-# middle band: header column at the ingress, context row and slice buffers at the east end
+# middle band, west to east: ingress, header column, header unit, context row, packer, slice-buffer row, NAL writer
 set header_column_height [expr {[snap_up [expr {$header_height + $macro_clearance}] $track_grid] + $header_height}]
-set context_row_width [expr {[llength $context_memories] * $context_width + $memory_channel + \
-    ([llength $context_memories] - 2) * $macro_clearance}]
-set buffer_block_width [expr {2 * $context_width + $memory_channel}]
-set buffer_block_height [expr {[snap_up [expr {$context_height + $macro_clearance}] $track_grid] + $context_height}]
-set band_height [expr {max($buffer_block_height, $header_column_height, $context_height) + 2 * $macro_clearance}]
-set band_width [expr {$ingress_width + $header_width + 3 * $macro_clearance + $context_row_width + $buffer_block_width + $writer_width}]
+set context_layout [row_layout $context_memories $context_width {R0} $macro_clearance $column_grid]
+set context_row_width [expr {[lindex $context_layout end 1] + $context_width}]
+set buffer_layout [row_layout $buffer_memories $context_width {MY R0} $macro_clearance $column_grid]
+set buffer_row_width [expr {[lindex $buffer_layout end 1] + $context_width}]
+set band_height [expr {max($header_column_height, $context_height) + 2 * $macro_clearance}]
+set band_width [expr {$ingress_width + $header_width + 2 * $memory_channel + $context_row_width + $buffer_row_width + $writer_width}]
 
 # outline: the 1.6:1 rectangle for the target utilization, grown where the macros need more
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -96,47 +96,32 @@ foreach memory $header_memories {
     set header_y [snap_up [expr {$header_y + $header_height + $macro_clearance}] $track_grid]
 }
 
-# slice buffers in two columns facing the packer between them, the NAL writer against the east edge
-set buffer_east_x [snap_down [expr {$core_width - $writer_width - $context_width}] $column_grid]
-set buffer_west_x [snap_down [expr {$buffer_east_x - $memory_channel - $context_width}] $column_grid]
-set buffer_low_y [fit_span $band_low $band_high $buffer_block_height $track_grid]
-set buffer_high_y [snap_up [expr {$buffer_low_y + $context_height + $macro_clearance}] $track_grid]
-foreach memory $buffer_memories {
-    set index [name_numbers [$memory getName]]
-    set y [expr {$index < 2 ? $buffer_low_y : $buffer_high_y}]
-    if {$index % 2 == 0} {
-        place_in_core $memory $buffer_west_x $y MY
-    } else {
-        place_in_core $memory $buffer_east_x $y R0
-    }
+# slice buffers in one row, each pair facing the packer's cells between them, the NAL writer between the
+# row and the east edge
+set middle_y [fit_span $band_low $band_high $context_height $track_grid]
+set buffer_x [snap_down [expr {$core_width - $writer_width - $buffer_row_width}] $column_grid]
+foreach entry $buffer_layout {
+    lassign $entry memory x orient
+    place_in_core $memory [expr {$buffer_x + $x}] $middle_y $orient
 }
 
-# context row west of the slice buffers, with a channel for the context registers between the first two
-set context_layout {}
-set cursor 0.0
-foreach memory $context_memories {
-    set index [llength $context_layout]
-    set facing_east [expr {$index % 2 == 0 && $index + 1 < [llength $context_memories]}]
-    set x [snap_up $cursor $column_grid]
-    lappend context_layout [list $memory $x [expr {$facing_east ? "MY" : "R0"}]]
-    set cursor [expr {$x + $context_width + ($facing_east ? $memory_channel : $macro_clearance)}]
-}
-set context_row_width [expr {[lindex $context_layout end 1] + $context_width}]
-set context_x [snap_down [expr {$buffer_west_x - $macro_clearance - $context_row_width}] $column_grid]
-set context_y [fit_span $band_low $band_high $context_height $track_grid]
-if {$context_x < $header_x + $header_width + $macro_clearance} {
-    error "the context row runs into the header memories"
+# context row facing the header unit west of it, midway between the header column and the slice buffers,
+# with the packer east of it
+set header_east [expr {$header_x + $header_width}]
+set context_x [snap_down [expr {($header_east + $buffer_x - $context_row_width) / 2}] $column_grid]
+if {$context_x - $header_east < $memory_channel || $buffer_x - $context_x - $context_row_width < $memory_channel} {
+    error "the context row leaves less than $memory_channel um to the header unit or the packer"
 }
 foreach entry $context_layout {
     lassign $entry memory x orient
-    place_in_core $memory [expr {$context_x + $x}] $context_y $orient
+    place_in_core $memory [expr {$context_x + $x}] $middle_y $orient
 }
 
 # rows, taps and end caps; rows in gaps too narrow for a tap are dropped
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# channel mouths stay open for the bank buses
+# channel mouths stay open for the bank buses and the middle rows
 foreach cell_x $lane_x {
     lassign $cell_x west east
     set channel_x0 [expr {$west + $bank_width}]
@@ -149,21 +134,20 @@ foreach cell_x $lane_x {
         soft_blockage_in_core $gap_x0 $band_bottom $gap_x1 [expr {$band_bottom + $mouth_depth}]
     }
 }
-set channel_x0 [expr {$buffer_west_x + $context_width}]
-soft_blockage_in_core $channel_x0 [expr {$buffer_low_y - $mouth_depth}] $buffer_east_x $buffer_low_y
-soft_blockage_in_core $channel_x0 [expr {$buffer_high_y + $context_height}] $buffer_east_x \
-    [expr {$buffer_high_y + $context_height + $mouth_depth}]
-set channel_x0 [expr {$context_x + [lindex $context_layout 0 1] + $context_width}]
-set channel_x1 [expr {$context_x + [lindex $context_layout 1 1]}]
-soft_blockage_in_core $channel_x0 [expr {$context_y - $mouth_depth}] $channel_x1 $context_y
-soft_blockage_in_core $channel_x0 [expr {$context_y + $context_height}] $channel_x1 \
-    [expr {$context_y + $context_height + $mouth_depth}]
+set middle_row [concat [lmap entry $context_layout { expr {$context_x + [lindex $entry 1]} }] \
+    [lmap entry $buffer_layout { expr {$buffer_x + [lindex $entry 1]} }]]
+foreach west [lrange $middle_row 0 end-1] east [lrange $middle_row 1 end] {
+    set channel_x0 [expr {$west + $context_width}]
+    soft_blockage_in_core $channel_x0 [expr {$middle_y - $mouth_depth}] $east $middle_y
+    soft_blockage_in_core $channel_x0 [expr {$middle_y + $context_height}] $east \
+        [expr {$middle_y + $context_height + $mouth_depth}]
+}
 
 # pins
 source flow/babbler_vlc/pins.tcl
 
 # The header and context memories serve several units, so a trial placement decides which way each
-# one faces. The banks and slice buffers face their channels.
+# one faces. The banks face their channels and the slice buffers the packer.
 face_logic [concat $header_memories $context_memories] $place_density
 
 # power grid
@@ -175,7 +159,7 @@ global_connect
 
 set plan [open $::env(STAGE_DIR)/floorplan.plan w]
 foreach name {cell_area macro_area core_width core_height planned_utilization outline_bound height_by_area height_by_macros
-              lanes north_lanes band_bottom band_top} {
+              lanes north_lanes band_bottom band_top buffer_x middle_y buffer_row_width context_x context_row_width} {
     puts $plan [list set $name [set $name]]
 }
 close $plan

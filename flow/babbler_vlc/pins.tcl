@@ -31,9 +31,9 @@ set test_pins [concat [port_names {^(rst_n|scan_en|test_mode)$}] \
     [port_names {^scan_(in|out)\[([0-9]|1[0-5])\]$}]]
 set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {$test_x0 + 1}]-[expr {$test_x1 - 1}]
 
-# register port, its clock, reset and scan chain in the east part of the south edge
-set register_x0 [expr {$core_margin + $south_row_end + $macro_clearance}]
-set register_x1 [expr {$core_margin + $core_width - $macro_clearance}]
+# register port, its clock, reset and scan chain on the south edge east of the bank row
+set register_x0 [expr {$core_margin + $south_row_end + $macro_halo}]
+set register_x1 [expr {$core_margin + $core_width - $macro_halo}]
 set register_pins [concat [port_names {^cfg_}] [port_names {^(sys_clk|sys_rst_n)$}] [port_names {^scan_(in|out)\[16\]$}]]
 set_io_pin_constraint -pin_names $register_pins -region bottom:$register_x0-$register_x1
 

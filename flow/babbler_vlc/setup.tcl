@@ -37,6 +37,15 @@ set mesh_pitch 21.6
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# clock tree
+set clock_wire_layer M5
+set trunk_layers M6-M7
+set trunk_root_cell BUFx24_ASAP7_75t_L
+set trunk_tap_cell BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 30
+
 # scan
 set core_chains 16
 set register_chains 1

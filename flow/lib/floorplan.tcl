@@ -19,6 +19,18 @@ proc master_size {master_name} {
     list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
+# offsets along a row of equal macros, a gap apart, their orientations taken in turn from orients
+proc row_layout {memories width orients gap grid} {
+    set layout {}
+    set cursor 0.0
+    foreach memory $memories {
+        set x [snap_up $cursor $grid]
+        lappend layout [list $memory $x [lindex $orients [expr {[llength $layout] % [llength $orients]}]]]
+        set cursor [expr {$x + $width + $gap}]
+    }
+    return $layout
+}
+
 # x and y count from the core's lower left corner
 proc place_in_core {inst x y orient} {
     set core [[ord::get_db_block] getCoreArea]

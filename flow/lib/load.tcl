@@ -8,6 +8,20 @@ proc read_views {} {
     }
 }
 
+# the slow and the fast corner; the SRAMs have one view, which serves both
+proc read_corner_views {} {
+    set_thread_count $::env(THREADS)
+    foreach lef $::env(LEF_LIST) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [concat $::env([string toupper $corner]_LIBS_LIST) $::env(MACRO_LIBS_LIST)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 proc read_timing {mode} {
     read_sdc constraints/$mode.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
