@@ -355,13 +355,22 @@ module vlc_nal_writer (
     if (out_free && skid_valid) begin
       m_axis_tdata <= skid_data;
       m_axis_tkeep <= skid_keep;
-      m_axis_tlast <= skid_last;
       m_axis_tdest <= skid_dest;
     end else if (out_free && emit) begin
       m_axis_tdata <= pack[63:0];
       m_axis_tkeep <= final_beat ? final_keep : 8'hff;
-      m_axis_tlast <= final_beat;
       m_axis_tdest <= pack_stream;
+    end
+  end
+
+  // tlast is a control output, so it leaves reset known
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (out_free && skid_valid) begin
+      m_axis_tlast <= skid_last;
+    end else if (out_free && emit) begin
+      m_axis_tlast <= final_beat;
     end
   end
 
