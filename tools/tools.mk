@@ -31,6 +31,7 @@ MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(LEF_DIR)/$(m).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # DFFHQx4 has no scan twin, and the scan flops come in only at the swap after the floorplan
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*
@@ -45,6 +46,8 @@ export DONT_USE_LIST := $(DONT_USE)
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_init
 SNAPSHOT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
+
+MERGE_GDS = $(or $(PYTHON_EXE),python3)
 
 CHECK_LOG = tools/check_log.sh
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init -no_splash
