@@ -9,7 +9,7 @@ RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETUP := flow/$(TOP)/setup.tcl
 
-.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route gds picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,6 +64,57 @@ $(BUILD)/placed.odb: $(BUILD)/placed.stamp | $(BUILD)/floorplan.odb
 	@cat $(BUILD)/placed.summary
 
 place: $(BUILD)/placed.odb
+
+# clock tree to the specification's plan, the constraints read again, repair at both corners
+CTS_INPUTS := $(BUILD)/placed.stamp flow/lib/load.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/checks.tcl \
+	$(SETUP) flow/$(TOP)/cts.tcl $(CONSTRAINTS)
+$(BUILD)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(FAST_LIBS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp | $(BUILD)/placed.odb
+	STAGE_DIR=$(BUILD) $(PNR) flow/$(TOP)/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/cts.log
+	@cat $(BUILD)/cts.summary $(BUILD)/cts.clock
+
+cts: $(BUILD)/cts.odb
+
+# global route and repair on its wires; an overflow or a far missed clock stops here
+GROUTE_INPUTS := $(BUILD)/cts.stamp flow/lib/load.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl $(SETUP) \
+	flow/$(TOP)/groute.tcl $(CONSTRAINTS)
+$(BUILD)/groute.stamp: $(GROUTE_INPUTS) FORCE
+	$(call stamp,$(GROUTE_INPUTS),)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.stamp | $(BUILD)/cts.odb
+	STAGE_DIR=$(BUILD) $(PNR) flow/$(TOP)/groute.tcl > $(BUILD)/groute.log 2>&1 || { tail -30 $(BUILD)/groute.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/groute.log
+	@cat $(BUILD)/groute.summary
+
+groute: $(BUILD)/groute.odb
+
+# detailed route, fillers, timing on extracted wires
+ROUTE_INPUTS := $(BUILD)/groute.stamp flow/lib/load.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl $(SETUP) \
+	flow/$(TOP)/route.tcl $(CONSTRAINTS)
+$(BUILD)/routed.stamp: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(BUILD)/routed.odb: $(BUILD)/routed.stamp | $(BUILD)/groute.odb
+	STAGE_DIR=$(BUILD) $(PNR) flow/$(TOP)/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/route.log
+	@cat $(BUILD)/routed.summary
+
+route: $(BUILD)/routed.odb
+
+# GDS: the routed DEF with the cells' own layouts, merged by KLayout with the platform's layer map
+$(BUILD)/$(TOP).gds: $(BUILD)/routed.stamp flow/lib/gds.py | $(BUILD)/routed.odb
+	$(MERGE_GDS) flow/lib/gds.py $(BUILD)/routed.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ $(CELL_GDS) > $(BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -2 $(BUILD)/gds.log
+
+runs/$(TOP)_routed.png: $(BUILD)/routed.stamp | $(BUILD)/routed.odb
+	DEF=$(BUILD)/routed.def IMAGE=$@ WIRES=1 $(SNAPSHOT) flow/lib/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
+		|| { tail $(BUILD)/picture_routed.log; exit 1; }
+
+gds: $(BUILD)/$(TOP).gds runs/$(TOP)_routed.png
 
 # placed layout picture
 runs/$(TOP)_placed.png: $(BUILD)/placed.stamp | $(BUILD)/placed.odb

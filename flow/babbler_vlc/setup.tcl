@@ -33,9 +33,13 @@ set macro_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 21.6
 
-# routing
+# routing: signals below M8, which with M9 carries the supply mesh; M1 only within the cells
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
+set route_setup_floor -20.0
+set route_time_limit 5400
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # clock tree
 set clock_wire_layer M5
@@ -44,7 +48,17 @@ set trunk_root_cell BUFx24_ASAP7_75t_L
 set trunk_tap_cell BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
+set clock_cluster_diameter 20
 set clock_max_skew 30
+set trim_cell BUFx12f_ASAP7_75t_L
+set clock_tolerance 8.0
+set macro_branch_cell BUFx16f_ASAP7_75t_L
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+
+# repair after the tree
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
+set hold_buffer_percent 10
 
 # scan
 set core_chains 16

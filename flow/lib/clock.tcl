@@ -13,47 +13,167 @@ proc detach_macro_clocks {port} {
     return $pins
 }
 
-# the clock pins of a port's net by region: a dict of region name and iterms
-proc sinks_by_region {port region_of} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
+# the loads of a net by region: a dict of region name and iterms
+proc loads_by_region {net region_of} {
     set regions {}
     foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        dict lappend regions [{*}$region_of [microns $x] [microns $y]] $iterm
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_centre $iterm] x y
+        dict lappend regions [{*}$region_of $x $y] $iterm
     }
     return $regions
 }
 
-# mean place of iterms' instances, in microns
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_clock_gate {iterm} {
+    string match ICG* [[[$iterm getInst] getMaster] getName]
+}
+
+# mean place of iterms, in microns
 proc pins_centre {iterms} {
     set sx 0.0
     set sy 0.0
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [iterm_centre $iterm] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
-    list [microns [expr {$sx / [llength $iterms]}]] [microns [expr {$sy / [llength $iterms]}]]
+    list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
 }
 
-# the clock nets that a tree is still to be built below: taps, clock gates' outputs, other ports
-proc gated_nets {nets} {
-    set found {}
+# a buffer in front of the given loads of one net, at their centre or beside the one load; returns its output net
+proc buffer_loads {iterms cell name {location ""}} {
+    if {$location eq ""} {
+        set location [pins_centre $iterms]
+    }
+    set buffer [insert_buffer -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name $name]
+    [[sta::sta_to_db_inst $buffer] findITerm Y] getNet
+}
+
+# a place just outside a macro, level with its pin
+proc beside_pin {iterm halo} {
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    lassign [iterm_centre $iterm] x y
+    if {[$box xMin] - [$inst_box xMin] < [$inst_box xMax] - [$box xMax]} {
+        list [expr {[microns [$inst_box xMin]] - $halo}] $y
+    } else {
+        list [expr {[microns [$inst_box xMax]] + $halo}] $y
+    }
+}
+
+# the output net of the driver nearest a pin, among the given nets
+proc nearest_net {iterm nets} {
+    lassign [iterm_centre $iterm] x y
+    set best ""
     foreach net $nets {
-        foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [iterm_centre $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+    }
+    lindex $best 1
+}
+
+# late rising clock arrival at a pin at one corner, empty where the clock does not reach it
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return $late
+    }
+    return ""
+}
+
+# late arrivals at the registers of a clock, macros aside
+proc register_arrivals {clock corner} {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} continue
+        set time [clock_arrival $pin $clock $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return $times
+}
+
+# least, median and most arrival at the registers, and least and most at the given macro pins
+proc clock_spread {clock corner macro_pins} {
+    set times [lsort -real [register_arrivals $clock $corner]]
+    set macros [lsort -real [lmap pin $macro_pins { clock_arrival [sta::db_to_sta_pin $pin] $clock $corner }]]
+    list [lindex $times 0] [lindex $times [expr {[llength $times] / 2}]] [lindex $times end] \
+        [lindex $macros 0] [lindex $macros end]
+}
+
+# register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
-            lappend found [[[$inst findITerm GCLK] getNet] getName]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend found $iterm
+            }
         }
     }
     return $found
 }
 
-# clock arrival at a pin, late, at one corner
-proc clock_arrival {pin corner} {
-    set text [with_output_to_variable [list report_arrival -scene $corner -digits 3 [get_pins $pin]]]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return $late
+proc median_of {iterms clock corner} {
+    set times [lsort -real [lmap iterm $iterms { clock_arrival [sta::db_to_sta_pin $iterm] $clock $corner }]]
+    lindex $times [expr {[llength $times] / 2}]
+}
+
+# a buffer ahead of each tap whose registers come early, until the taps' medians lie within a tolerance
+# of the latest one at the start
+proc trim_taps {taps cell tolerance clock corner} {
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set medians [lmap tap $taps { median_of [registers_below $tap] $clock $corner }]
+        if {$round == 0} {
+            set latest [tcl::mathfunc::max {*}$medians]
+        }
+        set trimmed 0
+        foreach tap $taps median $medians {
+            if {$latest - $median <= $tolerance} continue
+            set driver [lindex [lmap iterm [$tap getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+            set input [[$driver getInst] findITerm A]
+            buffer_loads [list $input] $cell clk_trim [iterm_centre $input]
+            incr trimmed
+        }
+        puts "clock: tap medians [lmap m $medians { format %.1f $m }] ps, $trimmed trimmed"
+        if {!$trimmed} break
     }
-    return ""
+}
+
+proc median_arrival {clock corner} {
+    set times [lsort -real [register_arrivals $clock $corner]]
+    lindex $times [expr {[llength $times] / 2}]
+}
+
+# the trunk: the net that the root buffer drives
+proc trunk_net {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_root* [$inst getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    error "no clock root buffer"
 }

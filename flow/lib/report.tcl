@@ -1,7 +1,10 @@
-# setup at the slow corner, worst paths, and the failing ends gathered by unit
-proc report_stage {stage} {
+# setup, hold, worst paths, and the failing ends gathered by unit; wires estimated from the placement or the
+# global routes, or as extracted
+proc report_stage {stage {wires placement}} {
     set dir $::env(STAGE_DIR)
-    estimate_parasitics -placement
+    if {$wires ne "extracted"} {
+        estimate_parasitics -$wires
+    }
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 > $dir/$stage.setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $dir/$stage.hold.rpt
@@ -34,7 +37,7 @@ proc report_stage {stage} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -48,4 +51,37 @@ proc unit_of {name} {
         return $unit
     }
     return port
+}
+
+# clock arrivals at both corners: registers, SRAM clock pins, taps; and the cells that hold repair added
+proc report_clock_stage {stage macro_pins} {
+    set file [open $::env(STAGE_DIR)/$stage.clock w]
+    foreach corner {slow fast} {
+        lassign [clock_spread clk $corner $macro_pins] least median most macro_least macro_most
+        set first [expr {min($least, $macro_least)}]
+        set last [expr {max($most, $macro_most)}]
+        puts $file [format "%s: registers %.1f to %.1f ps, median %.1f; SRAMs %.1f to %.1f ps; all within %.1f ps, most %.1f ps" \
+            $corner $least $most $median $macro_least $macro_most [expr {$last - $first}] $last]
+        lassign [lsort -real [register_arrivals sys_clk $corner]] sys_least
+        puts $file [format "%s: sys_clk registers %.1f to %.1f ps" $corner $sys_least [lindex [lsort -real [register_arrivals sys_clk $corner]] end]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clk_(root|tap|trim)} [$inst getName]]} continue
+        set pin [sta::db_to_sta_pin [$inst findITerm Y]]
+        puts $file [format "%-45s %6.1f %6.1f" [$inst getName] [clock_arrival $pin clk slow] [clock_arrival $pin clk fast]]
+    }
+    foreach pin $macro_pins {
+        puts $file [format "%-45s %6.1f %6.1f" [[$pin getInst] getName] [clock_arrival [sta::db_to_sta_pin $pin] clk slow] \
+            [clock_arrival [sta::db_to_sta_pin $pin] clk fast]]
+    }
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} continue
+        incr count
+        set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+    puts $file [format "hold cells: %d, %.1f um2" $count $area]
+    close $file
+    puts "clock: [join [split [exec cat $::env(STAGE_DIR)/$stage.clock] \n] {; }]"
 }
