@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/babbler_vlc/synth.v"
-def = "build/babbler_vlc/placed.def"
+def = "build/babbler_vlc/routed.def"
+gds = "build/babbler_vlc/babbler_vlc.gds"
 
 [[mode]]
 name = "func"
@@ -66,3 +67,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and scan output buffers are added after synthesis"
+
+# crossings between clk and sys_clk, all in vlc_cdc
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.answer_copy", "u_cdc.answer_keep", "u_cdc.event_ack", "u_cdc.event_toggle", "u_cdc.load_ask"]
+reason = "request, answers, event toggle and its acknowledge of the two handshakes, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_mtu", "u_regs.snap_width", "u_regs.snap_height"]
+to = ["u_cdc.mtu", "u_cdc.width_mbs", "u_cdc.height_mbs"]
+reason = "the snapshot is held while answer_copy is up and is loaded into the shadow copy only on the synchronized answer_copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_commit", "u_cdc.held_slice", "u_cdc.held_redo", "u_cdc.held_oversize", "u_cdc.held_level_err", "u_cdc.held_format_err"]
+to = ["u_cdc.count_commit", "u_cdc.count_slice", "u_cdc.count_redo", "u_cdc.count_oversize", "u_cdc.count_level_err", "u_cdc.count_format_err"]
+reason = "the event counts are held from the toggle until its acknowledge and are taken only when the synchronized toggle changes"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync.u_sync.sync_stage1"]
+reason = "core reset pin, asynchronous, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["sys_rst_n"]
+to = ["u_sys_rst_sync.u_sync.sync_stage1", "u_cdc.u_sync_cross_rst.sync_stage1"]
+reason = "register port reset pin, asynchronous, into its synchronizer and, through it, into the synchronizer that resets the core side of the handshakes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_sys_rst_sync.u_sync.sync_stage2"]
+to = ["u_cdc.u_sync_cross_rst.sync_stage1"]
+reason = "the synchronized register port reset resets the core side of both handshakes through a synchronizer on clk"
