@@ -75,7 +75,8 @@
       "+test=stress",
       "+test=core_reset",
       "+test=sys_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,6 +81,9 @@ The counters in ``config.txt`` are counted as follows.
    * - ``level_err``
      - 1 when a coded slot of a coded version lies beyond +-2,063
 
+In a case whose pictures differ in size or MTU, each picture is coded with its
+own settings, which ``config.txt`` gives per picture.
+
 Where the interface page leaves a choice, the model takes these readings.
 The mb_skip_run ahead of a macroblock is not part of its 3,200 bits, which
 follows Annex A, and the cases keep every macroblock near the limit far
@@ -104,7 +107,9 @@ that are legal for the samples the pattern leaves available (clauses
 version for the pattern of every slice start of its picture up to itself,
 and an inter macroblock one version with pattern 10. A P_Skip record carries
 the P_Skip prediction under the slice start of its first coding, so a close
-before it can turn it into P_L0_16x16.
+before it can turn it into P_L0_16x16. The first picture of a stream and every
+picture marked IDR are IDR pictures, whose idr_pic_id counts the IDR pictures
+of the stream unless the case gives it.
 
 Versions with a cap have their levels scaled until macroblock_layer() and
 any mb_skip_run ahead lie just under the cap, under every slice start that
@@ -146,12 +151,12 @@ Test cases
      - 14
      - 9
    * - ``levels``
-     - 4 x 3, I P
+     - 4 x 3, 2 streams, I P, IDR P x 11
      - 3,500
-     - 24
-     - 293
-     - 1,195
-     - 2
+     - 168
+     - 3,981
+     - 17,639
+     - 14
      - 0
      - 0
    * - ``mtu_edges``
@@ -190,6 +195,15 @@ Test cases
      - 34
      - 31
      - 22
+   * - ``boundary``
+     - 72: 2 x 2, 3 x 2, 1 x 3, 1 x 1, 4 streams
+     - 512 to 1,100
+     - 223
+     - 4,761
+     - 39,047
+     - 109
+     - 37
+     - 17
 
 ``workload`` is the design point: intra macroblocks of 3,108 to 3,170 bits
 (Intra16x16 and I_NxN), P pictures with 15% inter and 15% skipped
@@ -199,12 +213,27 @@ P_Skip kept and turned into P_L0_16x16, both directional predictions of
 16x8 and 8x16, the above-left substitution, intra modes equal and unequal to
 their prediction and wrapped mb_qp_delta. ``levels`` codes 2,063, 2,064,
 -2,063, -32,768 and 32,767 at every suffixLength from 0 to 6, each reached
-by a ladder of smaller levels. ``mtu_edges`` holds an oversize macroblock,
+by a ladder of smaller levels. Its second stream, an IDR picture with
+idr_pic_id 255 and eleven P pictures, puts a stray level as the highest
+coefficient of every block: 1 or -1 with one more bit of the 16 set (3,
+5, ..., 0x2001, 0x4001, 0x8001 and -3, ..., -8,193, 0x7FFF), most of them
+beyond the range, so that only the saturated level and not a trailing one
+is right. ``stray_layout`` places each of the 30 values in each coded slot of
+each lane, for 4, 5 or 6 lanes, in 134 macroblocks of 26 blocks. ``mtu_edges`` holds an oversize macroblock,
 macroblocks of 3,197 to 3,199 bits in back-to-back closes, a slice whose last
 macroblock has P(n) equal to the MTU, and a close inside a skip run of 30
 that leaves a run of 53 to end the picture. ``stale`` closes before inter
 macroblocks whose second successor is intra with other neighbours under the
 new start, and before intra macroblocks.
+
+``boundary`` holds the picture barrier cases of the protocol check in pictures
+0 to 6 (2 x 2, MTU 512), two pictures with a close before every macroblock
+after the first, and 63 more pictures in four streams, one size each: 2 x 2,
+3 x 2, 1 x 3 and runs of 1 x 1 pictures, whose picture starts follow each
+other closely. Most pictures change the MTU or the size, and some have the
+change applied during the load of the picture before. IDR pictures have
+idr_pic_id 255, 128, 200, 254 and 127. The checks of the case hold the closes
+of pictures 0 to 8 to the planned macroblocks.
 
 The exact slice and the skip-run close are found by searching the cap of one
 macroblock, and the caps found are kept in ``MTU_EDGES_CAPS``. With no
@@ -226,7 +255,7 @@ Running
      - 0.5 s
    * - ``python3 model/make_cases.py [NAME ...] [--coverage]``
      - writes ``tests/cases``
-     - 43 s
+     - 55 s
    * - ``python3 model/slicer.py tests/cases/NAME``
      - codes ``beats.hex`` again and compares with the other files
      - 1 s
@@ -244,7 +273,8 @@ Conformance
 
 For every case and stream, ``conformance.py`` writes an Annex B file of start
 codes, a sequence and a picture parameter set with the values of the
-interface page (level_idc 40, no cropping and no VUI), and the case's NAL
+interface page and the stream's picture size (level_idc 40, no cropping and
+no VUI; a stream of pictures of two sizes fails), and the case's NAL
 units taken from ``nal.hex``. The H.264 decoder of Debian's ffmpeg package
 decodes it with ``-err_detect crccheck+bitstream+buffer+explode -v error``.
 A case fails on any of these:

@@ -54,6 +54,26 @@ are hexadecimal unless stated.
        expects
    * - ``oversize``, ``level_err``
      - expected ``OVERSIZE_COUNT`` and ``STATUS.level_err``
+   * - ``redo_stall_pct``
+     - chance in percent of ``q_redo_ready`` = 0 (optional)
+   * - ``barrier_waits``, ``late_rerequests``
+     - least count of notices and re-requests taken while the next
+       picture's first record is offered, and of re-requests after the last
+       beat of their picture, that the run must reach (optional)
+   * - ``width.P``, ``height.P``, ``mtu.P``
+     - settings of picture P where they differ from ``width``, ``height``
+       and ``mtu``
+   * - ``apply.P``
+     - 1: the settings of picture P are applied during the load of picture
+       P - 1
+   * - ``hold.P``
+     - 1: in picture P, ``q_redo_ready`` is held at 0 until the next
+       picture's first record has been offered; N above 1: each transfer
+       waits N cycles
+
+``mbs`` is the sum over the pictures. A stream keeps one picture size, since
+the decoder of the conformance check takes one sequence parameter set a
+stream.
 
 ``beats.hex`` holds every beat that the quantizer can send, one a line:
 ``PIC ADDR AVAIL H DATA``, with the picture index (4 digits), the

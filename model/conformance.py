@@ -12,7 +12,7 @@ import cavlc
 import make_cases
 from bits import u, ue, se, to_bytes, trailing_bits, emulation_prevention
 from records import I_NXN, P16X8, P8X16, P8X8
-from slicer import run_case_folder, nal_lines, redo_lines
+from slicer import run_case_folder, nal_lines, redo_lines, picture_setting
 
 START_CODE = b'\x00\x00\x00\x01'
 LEVEL_IDC = 40
@@ -181,13 +181,19 @@ def motion_check(frames, infos, width, height):
 
 def check_case(name, config, units, result, out_dir, motion):
     failures = []
-    width, height = config['width'], config['height']
     streams = collections.OrderedDict()
     for picture_index, stream, payload in units:
         streams.setdefault(stream, []).append((picture_index, payload))
     summary = []
 
     for stream, entries in streams.items():
+        # one parameter set a stream, so a stream keeps one picture size
+        sizes = {(picture_setting(config, 'width', index), picture_setting(config, 'height', index))
+                 for index, _ in entries}
+        if len(sizes) != 1:
+            failures.append(f'stream {stream}: pictures of sizes {sorted(sizes)}')
+            continue
+        width, height = sizes.pop()
         path = os.path.join(out_dir, f'{name}_stream{stream}.264')
         with open(path, 'wb') as handle:
             handle.write(START_CODE + sequence_parameter_set(width, height))
@@ -289,6 +295,8 @@ def main():
             case = builder(trusted=True) if name == 'mtu_edges' else builder()
             _, result = case.run()
             config = {'width': case.width, 'height': case.height}
+            for index in range(len(case.pictures)):
+                config[f'width.{index}'], config[f'height.{index}'] = case.size(index)
             lines = nal_lines(result)
             problems = []
         else:

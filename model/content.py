@@ -20,14 +20,15 @@ def rng_for(*key):
 
 
 def make_pictures(kinds):
+    # an entry is (stream, kind) or (stream, 'IDR', idr_pic_id)
     pictures = []
     counters = {}
-    for stream, kind in kinds:
+    for stream, kind, *given in kinds:
         if stream not in counters or kind == 'IDR':
             idr_count = counters[stream][2] + 1 if stream in counters else 0
             counters[stream] = [0, 0, idr_count]
             pictures.append(PictureFields(stream=stream, frame_num=0, poc_lsb=0, idr=True,
-                                          p_picture=False, idr_pic_id=idr_count & 255))
+                                          p_picture=False, idr_pic_id=given[0] if given else idr_count & 255))
             continue
         state = counters[stream]
         state[0] = (state[0] + 1) & 255
@@ -128,14 +129,18 @@ def fill_block(rng, profile, slots, max_coeff):
 
 
 class Generator:
-    def __init__(self, seed, width, height, pictures, planner):
+    def __init__(self, seed, width, height, pictures, planner, sizes=None):
         self.seed = seed
         self.width = width
         self.height = height
         self.pictures = pictures
         self.planner = planner
+        self.sizes = sizes or [(width, height)] * len(pictures)
         self.plans = {}
         self.versions = {}
+
+    def width_of(self, picture_index):
+        return self.sizes[picture_index][0]
 
     # plans hold what does not depend on the pattern
 
@@ -201,7 +206,7 @@ class Generator:
             return
         groups = {}
         for start in slice_starts:
-            groups.setdefault(pattern(addr, self.width, start), []).append(start)
+            groups.setdefault(pattern(addr, self.width_of(picture_index), start), []).append(start)
         for version_pattern, starts in groups.items():
             if (picture_index, addr, version_pattern) not in self.versions:
                 self.versions[(picture_index, addr, version_pattern)] = self.make_intra(
@@ -224,7 +229,7 @@ class Generator:
         rng = rng_for(self.seed, picture_index, addr, version_pattern)
         mb = self.new_macroblock(addr, plan)
         mb.pattern = version_pattern
-        neighbours = available_neighbours(addr, self.width, starts[0])
+        neighbours = available_neighbours(addr, self.width_of(picture_index), starts[0])
 
         if mb.kind == I_NXN:
             modes = [0] * 16
@@ -248,7 +253,7 @@ class Generator:
         rng = rng_for(self.seed, picture_index, addr, EVERY_PATTERN)
         mb = self.new_macroblock(addr, plan)
         if mb.kind == P_SKIP:
-            neighbours = available_neighbours(addr, self.width, start)
+            neighbours = available_neighbours(addr, self.width_of(picture_index), start)
             predicted = predicted_skip_motion(ctx, neighbours)
             if plan['skip'] == 'pred':
                 vector = predicted

@@ -5,7 +5,7 @@ import sys
 import time
 
 import cavlc
-from content import Generator, make_pictures
+from content import Generator, make_pictures, rng_for
 from header import pattern
 from records import (I_NXN, I16, P16X16, P16X8, P8X16, P8X8, P_SKIP, CB_AC, CR_AC, CB_DC, CR_DC, I16_DC,
                      macroblock_beats)
@@ -16,7 +16,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 class Case:
-    def __init__(self, name, width, height, mtu, kinds, seed, planner, redo_latency, in_gap_pct, out_stall_pct):
+    # settings: per picture, width, height and mtu that differ from the case's, apply and hold (testbench)
+    def __init__(self, name, width, height, mtu, kinds, seed, planner, redo_latency, in_gap_pct, out_stall_pct,
+                 settings=None, extra=None):
         self.name = name
         self.width = width
         self.height = height
@@ -27,13 +29,25 @@ class Case:
         self.redo_latency = redo_latency
         self.in_gap_pct = in_gap_pct
         self.out_stall_pct = out_stall_pct
+        self.settings = settings or [{} for _ in self.pictures]
+        self.extra = extra or {}
+
+    def size(self, index):
+        return self.settings[index].get('width', self.width), self.settings[index].get('height', self.height)
+
+    def mtu_of(self, index):
+        return self.settings[index].get('mtu', self.mtu)
+
+    def mbs(self):
+        return sum(width * height for width, height in map(self.size, range(len(self.pictures))))
 
     def run(self, only=None):
-        generator = Generator(self.seed, self.width, self.height, self.pictures, self.planner)
+        generator = Generator(self.seed, self.width, self.height, self.pictures, self.planner,
+                              [self.size(index) for index in range(len(self.pictures))])
         result = Result()
         for index, picture in enumerate(self.pictures):
             if only is None or index in only:
-                code_picture(index, picture, self.width, self.height, self.mtu, generator, result)
+                code_picture(index, picture, *self.size(index), self.mtu_of(index), generator, result)
         return generator, result
 
 
@@ -117,6 +131,45 @@ def extreme_block(extreme, ladder, slots, ones=0, after=3):
     return levels
 
 
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# one bit beside the bit of 1 or of -1: 3 to 0x8001 and -3 to 0x7FFF, most beyond the range
+STRAYS = [signed16(1 | 1 << bit) for bit in range(1, 16)] + [signed16(0xFFFF & ~(1 << bit)) for bit in range(1, 16)]
+STRAY_PLACES = list(range(16)) + [CB_DC, CR_DC] + list(range(CB_AC, CR_AC + 4))
+
+
+def stray_layout(lanes=(4, 5, 6)):
+    # each value in each coded slot of each lane, whichever of 4 to 6 lanes the block has;
+    # block k of a macroblock goes to lane k mod LANES
+    def slots(place):
+        return range(4) if place in (CB_DC, CR_DC) else range(1, 16) if place >= CB_AC else range(16)
+
+    missing = {(count, lane, value, slot) for count in lanes for lane in range(count)
+               for value in range(len(STRAYS)) for slot in range(16)}
+    layout = []
+    while missing:
+        chosen = []
+        for k, place in enumerate(STRAY_PLACES):
+            best = max(((value, slot) for value in range(len(STRAYS)) for slot in slots(place)),
+                       key=lambda pair: sum((count, k % count) + pair in missing for count in lanes))
+            missing -= {(count, k % count) + best for count in lanes}
+            chosen.append(best)
+        layout.append(chosen)
+    return layout
+
+
+def stray_block(rng, value, slot):
+    # the stray level is the highest coefficient, so only its own comparison with 1 decides TrailingOnes
+    levels = [0] * 16
+    levels[slot] = value
+    for below in rng.sample(range(slot), min(slot, rng.choice((0, 0, 1, 2, 3)))):
+        levels[below] = rng.choice((1, -1, 2, -3))
+    return levels
+
+
 def levels_case():
     matrix = []
     for length, ladder in enumerate(LADDERS):
@@ -137,7 +190,17 @@ def levels_case():
     ac_slots = range(1, 16)
     dc_slots = range(0, 4)
 
+    strays = stray_layout()
+
     def planner(rng, picture_index, addr, picture):
+        if picture_index >= 2:
+            m = (picture_index - 2) * 12 + addr
+            if m >= len(strays):
+                return light(rng, (P16X16, P_SKIP) if picture.p_picture else (I_NXN, I16), qp=30)
+            blocks = {place: stray_block(rng, STRAYS[value], slot)
+                      for place, (value, slot) in zip(STRAY_PLACES, strays[m])}
+            return {'kind': P16X16 if picture.p_picture else I_NXN, 'qp': 30, 'cbp': (15, 2), 'profile': 'light',
+                    'blocks': blocks, 'mvs': [(rng.randint(-8, 8), rng.randint(-8, 8))]}
         if picture_index == 0 and addr < 3:
             blocks = {place: luma[16 * addr + place] for place in range(16) if 16 * addr + place < len(luma)}
             return {'kind': I_NXN, 'qp': 30, 'cbp': (15, 2), 'profile': 'light', 'blocks': blocks}
@@ -159,7 +222,8 @@ def levels_case():
             return light(rng, (P16X16, P_SKIP, I_NXN), qp=30)
         return light(rng, (I_NXN, I16), qp=30)
 
-    return Case('levels', 4, 3, 3500, [(0, 'I'), (0, 'P')], 5, planner,
+    kinds = [(0, 'I'), (0, 'P'), (1, 'IDR', 255)] + [(1, 'P')] * (-(-len(strays) // 12) - 1)
+    return Case('levels', 4, 3, 3500, kinds, 5, planner,
                 redo_latency=60, in_gap_pct=0, out_stall_pct=0)
 
 
@@ -337,6 +401,95 @@ def narrow_case():
                 redo_latency=200, in_gap_pct=20, out_stall_pct=30)
 
 
+# boundary: pictures of 2 x 2 macroblocks at the picture barrier and with closes waiting on the port,
+# then pictures of four sizes and several MTUs, each change loaded at a picture start
+
+BOUNDARY_SIZES = {0: (2, 2), 1: (3, 2), 2: (1, 3), 3: (1, 1)}
+
+
+def boundary_case():
+    scenes = {
+        # picture_end_resend: intra 1 closes while the one-beat records of 2 and 3 are in the block
+        0: {0: 'intra', 1: 'intra', 2: 'bare', 3: 'bare'},
+        # picture_end_rerequest: intra 2 closes while the next picture's first record is offered
+        1: {0: 'half', 1: 'half', 2: 'intra', 3: 'skip'},
+        # picture_end_notice: inter 1 closes, its notice held until the next picture is offered
+        2: {0: 'inter', 1: 'inter', 2: 'skip', 3: 'skip'},
+        # rerequest_same_address: intra 1 closes, its re-request held likewise
+        3: {0: 'inter', 1: 'intra', 2: 'skip', 3: 'skip'},
+    }
+    for index in (4, 5, 6):
+        # inter_close_full_sets: two macroblocks a slice, both sets full at the close
+        scenes[index] = {addr: 'half' for addr in range(4)}
+    # a close at every macroblock after the first, each transfer held, so that closes wait on the port
+    scenes[7] = {0: 'inter', 1: 'inter', 2: 'intra', 3: 'inter'}
+    scenes[8] = {0: 'inter', 1: 'intra', 2: 'inter', 3: 'intra'}
+
+    kinds = [(0, 'IDR', 255)] + [(0, 'P')] * 8 + [(1, 'IDR', 128), (0, 'P'), (1, 'P'), (2, 'IDR', 200), (0, 'P'),
+                                                   (2, 'P')]
+    settings = [{} for _ in kinds]
+    settings[2]['hold'] = settings[3]['hold'] = 1
+    settings[7]['hold'] = settings[8]['hold'] = 400
+    mtus = {9: 700, 10: 512, 11: 900, 12: 600, 13: 512, 14: 1000}
+    applies = {11, 14}
+    rng = rng_for(83, 'boundary')
+    idr_ids = {0: [254], 1: [127], 2: [], 3: []}
+    while len(kinds) < 72:
+        stream = rng.choice((0, 0, 1, 1, 2, 3))
+        # pictures of one macroblock come in runs, so that picture starts follow each other closely
+        for _ in range(rng.randint(3, 6) if stream == 3 else 1):
+            if rng.random() < 0.12 and idr_ids[stream]:
+                kinds.append((stream, 'IDR', idr_ids[stream].pop()))
+            else:
+                kinds.append((stream, 'P'))
+            index = len(kinds) - 1
+            mtus[index] = mtus[index - 1] if stream == 3 and kinds[index - 1][0] == 3 else \
+                rng.choice((512, 600, 800, 1100))
+            settings.append({})
+            if rng.random() < 0.3 and index - 1 not in applies:
+                applies.add(index)
+    pictures = make_pictures(kinds)
+    for index, picture in enumerate(pictures):
+        settings[index]['width'], settings[index]['height'] = BOUNDARY_SIZES[picture.stream]
+        settings[index]['mtu'] = mtus.get(index, 512)
+    for index in applies:
+        settings[index]['apply'] = (settings[index]['width'], settings[index]['height'], settings[index]['mtu']) != \
+            (settings[index - 1]['width'], settings[index - 1]['height'], settings[index - 1]['mtu'])
+
+    def planner(rng, picture_index, addr, picture):
+        scene = scenes.get(picture_index, {}).get(addr)
+        if scene == 'intra':
+            return heavy_intra(rng, cap=3150, qp=30)
+        if scene == 'inter':
+            return heavy_inter(rng, cap=3150, qp=30)
+        if scene == 'half':
+            return heavy_inter(rng, cap=1850, qp=30)
+        if scene == 'bare':
+            return {'kind': I_NXN, 'qp': 30, 'cbp': (0, 0), 'profile': 'light'}
+        if scene == 'skip':
+            return {'kind': P_SKIP, 'skip': 'pred'}
+        roll = rng.random()
+        if not picture.p_picture:
+            return heavy_intra(rng, cap=rng.randint(1500, 3150)) if roll < 0.5 else light(rng, (I_NXN, I16), 'medium')
+        if picture.stream == 3:
+            return {'kind': P_SKIP, 'skip': 'pred'} if roll < 0.6 else light(rng, INTER_KINDS + (I_NXN,), 'medium')
+        if roll < 0.2:
+            return heavy_intra(rng, cap=rng.randint(1200, 3150))
+        if roll < 0.6:
+            return heavy_inter(rng, cap=rng.randint(1200, 3150))
+        if roll < 0.8:
+            return {'kind': P_SKIP, 'skip': rng.choice(('pred', 'pred', 'off'))}
+        return light(rng, INTER_KINDS + (I_NXN,), 'medium')
+
+    return Case('boundary', 2, 2, 512, kinds, 83, planner, redo_latency=40, in_gap_pct=0, out_stall_pct=5,
+                settings=settings, extra={'redo_stall_pct': 0, 'barrier_waits': 3, 'late_rerequests': 2})
+
+
+BOUNDARY_CLOSES = {0: [(1, True)], 1: [(2, True)], 2: [(1, False)], 3: [(1, True)],
+                   4: [(2, False)], 5: [(2, False)], 6: [(2, False)],
+                   7: [(1, False), (2, True), (3, False)], 8: [(1, True), (2, False), (3, True)]}
+
+
 CASES = {
     'workload': workload_case,
     'syntax': syntax_case,
@@ -345,6 +498,7 @@ CASES = {
     'stale': stale_case,
     'wide': wide_case,
     'narrow': narrow_case,
+    'boundary': boundary_case,
 }
 
 
@@ -362,11 +516,11 @@ def check_case(case, generator, result):
     for nal in result.nal_units:
         members = sum(1 for attempt in result.trace if attempt.commit and attempt.picture == nal.picture_index
                       and attempt.slice_start == nal.first_mb)
-        require(len(nal.payload) <= case.mtu or members == 1,
+        require(len(nal.payload) <= case.mtu_of(nal.picture_index) or members == 1,
                 f'{case.name}: NAL unit of {len(nal.payload)} bytes holds {members} macroblocks')
     stats = result.stats
     counters = result.counters()
-    mbs = case.width * case.height * len(case.pictures)
+    mbs = case.mbs()
 
     if case.name == 'workload':
         require(mbs >= 512, 'workload too short')
@@ -389,6 +543,15 @@ def check_case(case, generator, result):
         require(counters['oversize'] == 1, 'mtu_edges: expected one oversize macroblock')
         require(exact_slice(result, 1, 6, case.mtu), 'mtu_edges: no slice ends exactly at the MTU')
         require(long_run_close(result, 1) >= 30, 'mtu_edges: no close inside a long skip run')
+    if case.name == 'boundary':
+        for index, expected in BOUNDARY_CLOSES.items():
+            closes = [(attempt.addr, attempt.intra) for attempt in result.trace
+                      if attempt.picture == index and not attempt.commit]
+            require(closes == expected, f'boundary: picture {index} closes before {closes}, expected {expected}')
+        require(counters['oversize'] == 0 and not result.level_err, 'boundary: counters must be exact after resets')
+        changes = sum(case.size(index) != case.size(index - 1) or case.mtu_of(index) != case.mtu_of(index - 1)
+                      for index in range(1, len(case.pictures)))
+        require(changes >= 16, f'boundary: only {changes} configuration changes')
     if case.name == 'stale':
         require(len(stale_events(case, result)) >= 2, 'stale: too few inter closes with a stale intra two later')
         require(counters['rerequests'] >= 2, 'stale: too few intra closes')
@@ -416,8 +579,9 @@ def coverage(result):
 
 def beat_lines(case, generator):
     lines = []
-    last = case.width * case.height - 1
     for picture_index, picture in enumerate(case.pictures):
+        width, height = case.size(picture_index)
+        last = width * height - 1
         for addr in range(last + 1):
             for mb in generator.versions_of(picture_index, addr):
                 for header, word in macroblock_beats(mb, addr == 0, picture, addr == last):
@@ -431,10 +595,16 @@ def write_case(case, generator, result, root):
     counters = result.counters()
     config = [
         ('width', case.width), ('height', case.height), ('mtu', case.mtu),
-        ('pictures', len(case.pictures)), ('mbs', case.width * case.height * len(case.pictures)),
+        ('pictures', len(case.pictures)), ('mbs', case.mbs()),
         ('redo_latency', case.redo_latency), ('in_gap_pct', case.in_gap_pct),
         ('out_stall_pct', case.out_stall_pct), ('seed', case.seed),
-    ] + list(counters.items())
+    ] + list(counters.items()) + list(case.extra.items())
+    for index, settings in enumerate(case.settings):
+        width, height = case.size(index)
+        own = {'width': width, 'height': height, 'mtu': case.mtu_of(index)}
+        defaults = {'width': case.width, 'height': case.height, 'mtu': case.mtu}
+        config += [(f'{key}.{index}', value) for key, value in own.items() if value != defaults[key]]
+        config += [(f'{key}.{index}', int(settings[key])) for key in ('apply', 'hold') if settings.get(key)]
     files = {
         'config.txt': [f'{key} {value}' for key, value in config],
         'beats.hex': beat_lines(case, generator),
@@ -463,7 +633,8 @@ def main():
         counters = result.counters()
         payload = sum(len(nal.payload) for nal in result.nal_units)
         emulation = sum(nal.emulation for nal in result.nal_units)
-        print(f'{name}: {case.width}x{case.height}, {result.committed} macroblocks, '
+        sizes = sorted({case.size(index) for index in range(len(case.pictures))})
+        print(f'{name}: {", ".join(f"{w}x{h}" for w, h in sizes)}, {result.committed} macroblocks, '
               f'{counts["beats.hex"]} beats, {counts["nal.hex"]} output beats, {payload} NAL bytes '
               f'({emulation} prevention), {counters["slices"]} slices, {counters["closes"]} closes, '
               f'{counters["rerequests"]} re-requests, oversize {counters["oversize"]}, '

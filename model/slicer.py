@@ -253,13 +253,18 @@ def read_config(path):
     return config
 
 
+def picture_setting(config, key, picture_index):
+    return config.get(f'{key}.{picture_index}', config[key])
+
+
 def run_case_folder(folder):
     config = read_config(os.path.join(folder, 'config.txt'))
     source = FileSource(os.path.join(folder, 'beats.hex'))
     result = Result()
     for picture_index in range(config['pictures']):
-        code_picture(picture_index, source.pictures[picture_index], config['width'], config['height'],
-                     config['mtu'], source, result)
+        code_picture(picture_index, source.pictures[picture_index],
+                     *(picture_setting(config, key, picture_index) for key in ('width', 'height', 'mtu')),
+                     source, result)
     return config, result
 
 

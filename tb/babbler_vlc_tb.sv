@@ -111,8 +111,17 @@ module babbler_vlc_tb;
   int rerequests = -1;
   int oversize = -1;
   int level_err = -1;
-  int mbs_per_picture = 0;
+  int barrier_min = -1;
+  int late_min = -1;
   int mtu_register = 0;
+
+  // per picture: size, MTU, APPLY during the load of the picture before, q_redo_ready held
+  int pic_width[];
+  int pic_height[];
+  int pic_mtu[];
+  bit pic_apply[];
+  int pic_hold[];
+  int given_setting[string];
 
   // quantizer beats, grouped into versions
   logic [255:0] beat_data[$];
@@ -211,15 +220,24 @@ module babbler_vlc_tb;
   endfunction
 
   // availability pattern of A, B, C and D: bit 3 A, bit 2 B, bit 1 C, bit 0 D
-  function automatic logic [7:0] pattern_of(int mb, int slice_start);
-    int column = mb % width;
-    int row = mb / width;
+  function automatic logic [7:0] pattern_of(int picture, int mb, int slice_start);
+    int w = pic_width[picture];
+    int column = mb % w;
+    int row = mb / w;
     logic [7:0] pattern = '0;
     pattern[3] = column > 0 && mb - 1 >= slice_start;
-    pattern[2] = row > 0 && mb - width >= slice_start;
-    pattern[1] = row > 0 && column < width - 1 && mb - width + 1 >= slice_start;
-    pattern[0] = row > 0 && column > 0 && mb - width - 1 >= slice_start;
+    pattern[2] = row > 0 && mb - w >= slice_start;
+    pattern[1] = row > 0 && column < w - 1 && mb - w + 1 >= slice_start;
+    pattern[0] = row > 0 && column > 0 && mb - w - 1 >= slice_start;
     return pattern;
+  endfunction
+
+  function automatic int mbs_of(int picture);
+    return pic_width[picture] * pic_height[picture];
+  endfunction
+
+  function automatic logic [31:0] pic_size_of(int picture);
+    return {7'd0, 9'(pic_height[picture]), 7'd0, 9'(pic_width[picture])};
   endfunction
 
   function automatic longint version_key(int picture, int mb, logic [7:0] pattern);
@@ -257,14 +275,61 @@ module babbler_vlc_tb;
         "rerequests": rerequests = value;
         "oversize": oversize = value;
         "level_err": level_err = value;
-        default: $display("note: config key %s ignored", key);
+        "redo_stall_pct": redo_stall_pct = value;
+        "barrier_waits": barrier_min = value;
+        "late_rerequests": late_min = value;
+        default: begin
+          // per picture: width.P, height.P, mtu.P, apply.P, hold.P
+          if (key.len() > 2 && setting_name(key) != "") given_setting[key] = value;
+          else $display("note: config key %s ignored", key);
+        end
       endcase
     end
     $fclose(fd);
     if (width < 1 || width > 256 || height < 1 || height > 256 || pictures < 1)
       fail("config.txt lacks a valid width, height or pictures");
-    mbs_per_picture = width * height;
+    pic_width = new[pictures];
+    pic_height = new[pictures];
+    pic_mtu = new[pictures];
+    pic_apply = new[pictures];
+    pic_hold = new[pictures];
+    for (int p = 0; p < pictures; p++) begin
+      pic_width[p] = setting(p, "width", width);
+      pic_height[p] = setting(p, "height", height);
+      pic_mtu[p] = setting(p, "mtu", mtu);
+      pic_apply[p] = setting(p, "apply", 0) != 0;
+      pic_hold[p] = setting(p, "hold", 0);
+      if (pic_width[p] < 1 || pic_width[p] > 256 || pic_height[p] < 1 || pic_height[p] > 256)
+        fail($sformatf("config.txt size of picture %0d outside 1 to 256", p));
+      if (pic_mtu[p] < 512 || pic_mtu[p] > 3500) fail($sformatf("config.txt mtu of picture %0d outside 512 to 3500", p));
+    end
+    foreach (given_setting[key])
+      if (setting_picture(key) >= pictures) fail($sformatf("config.txt key %s beyond the pictures", key));
   endtask
+
+  function automatic int setting_dot(string key);
+    for (int i = key.len() - 2; i > 0; i--)
+      if (key[i] == "." ) return i;
+    return -1;
+  endfunction
+
+  function automatic string setting_name(string key);
+    int dot = setting_dot(key);
+    string name;
+    if (dot < 0) return "";
+    name = key.substr(0, dot - 1);
+    if (name != "width" && name != "height" && name != "mtu" && name != "apply" && name != "hold") return "";
+    return name;
+  endfunction
+
+  function automatic int setting_picture(string key);
+    return key.substr(setting_dot(key) + 1, key.len() - 1).atoi();
+  endfunction
+
+  function automatic int setting(int picture, string name, int fallback);
+    string key = $sformatf("%s.%0d", name, picture);
+    return given_setting.exists(key) ? given_setting[key] : fallback;
+  endfunction
 
   task automatic read_beats();
     int fd;
@@ -385,7 +450,7 @@ module babbler_vlc_tb;
     for (int p = 0; p < pictures; p++) begin
       left = -1;
       for (int e = redo_first[p]; e < redo_first[p] + redo_count[p]; e++) begin
-        if (redo_slice[e] != redo_mb[e] || redo_slice[e] <= left || redo_slice[e] >= mbs_per_picture)
+        if (redo_slice[e] != redo_mb[e] || redo_slice[e] <= left || redo_slice[e] >= mbs_of(p))
           fail($sformatf("redo.hex line %0d does not start a slice of picture %0d", e + 1, p));
         left = redo_slice[e];
         if (redo_replay[e]) redo_rerequests[p]++;
@@ -398,7 +463,7 @@ module babbler_vlc_tb;
       int first = 0;
       int next;
       for (int l = nal_first[p]; l < nal_first[p] + nal_count[p]; l++) begin
-        next = unit + 1 < nal_units[p] ? redo_slice[redo_first[p] + unit] : mbs_per_picture;
+        next = unit + 1 < nal_units[p] ? redo_slice[redo_first[p] + unit] : mbs_of(p);
         nal_unit_single[l] = next - first == 1;
         if (nal_last[l]) begin
           unit++;
@@ -411,19 +476,21 @@ module babbler_vlc_tb;
   task automatic check_case();
     int total_slices = 0;
     int total_rerequests = 0;
+    int total_mbs = 0;
     longint key;
     for (int p = 0; p < pictures; p++) begin
       total_slices += nal_units[p];
       total_rerequests += redo_rerequests[p];
+      total_mbs += mbs_of(p);
       if (picture_stream[p] < 0) fail($sformatf("beats.hex has no pic_start record of picture %0d", p));
-      for (int mb = 0; mb < mbs_per_picture; mb++) begin
+      for (int mb = 0; mb < mbs_of(p); mb++) begin
         key = version_key(p, mb, 8'h10);
-        if (!version_of.exists(key) && !version_of.exists(version_key(p, mb, pattern_of(mb, 0))))
+        if (!version_of.exists(key) && !version_of.exists(version_key(p, mb, pattern_of(p, mb, 0))))
           fail($sformatf("beats.hex has no version of picture %0d macroblock %0d for slice start 0", p, mb));
       end
     end
-    if (mbs >= 0 && mbs != pictures * mbs_per_picture)
-      fail($sformatf("config.txt mbs %0d, pictures and size give %0d", mbs, pictures * mbs_per_picture));
+    if (mbs >= 0 && mbs != total_mbs)
+      fail($sformatf("config.txt mbs %0d, pictures and sizes give %0d", mbs, total_mbs));
     if (slices >= 0 && slices != total_slices)
       fail($sformatf("config.txt slices %0d, nal.hex holds %0d", slices, total_slices));
     if (closes >= 0 && closes != redo_replay.size())
@@ -436,8 +503,7 @@ module babbler_vlc_tb;
   // core reset monitor
   bit core_live = 1'b0;
   bit core_hold = 1'b0;
-  int core_fall_edges = 0;
-  int core_rise_edges = 0;
+  logic [1:0] core_sync = 2'b11;
   int core_resets = 0;
 
   // quantizer state
@@ -456,14 +522,42 @@ module babbler_vlc_tb;
   bit offer_is_header = 1'b0;
   bit offer_intra = 1'b0;
   bit offer_pic_start = 1'b0;
-  int gate_index = -1;
-  bit gate_open = 1'b0;
+  bit gate_closed[];
+  int pause_index = -1;
   bit at_gate = 1'b0;
   bit raw_beat = 1'b0;
   bit raw_sent = 1'b0;
+  bit raw_header[$];
+  logic [255:0] raw_data[$];
   longint beats_accepted = 0;
   longint last_progress = 0;
   longint header_cycle[];
+  int schedule_base[];
+
+  // events that place a core reset
+  longint headers_taken = 0;
+  longint replays_taken = 0;
+  longint notices_taken = 0;
+  longint last_beats = 0;
+
+  // settings written by the host thread
+  bit host_load_mode = 1'b1;
+  int host_applied = 0;
+  int loads_caught = 0;
+  int settings_written = 0;
+  bit load_at[];
+
+  // picture barrier and resend timing
+  int sent_through = -1;
+  int barrier_waits = 0;
+  int barrier_last = -1;
+  int late_rerequests = 0;
+  int next_offered = 0;
+  int hold_cycles = 0;
+  int hold_index = -1;
+  int holds_met = 0;
+  bit resend_timed = 1'b0;
+  longint resend_offered = -1;
 
   // accepted records, newest last
   int history_index[$];
@@ -485,6 +579,7 @@ module babbler_vlc_tb;
   int unit_bytes = 0;
   bit unit_exempt = 1'b0;
   bit unit_free = 1'b0;
+  int unit_mtu = 0;
   bit in_packet = 1'b0;
   longint units_out = 0;
   longint beats_out = 0;
@@ -503,23 +598,23 @@ module babbler_vlc_tb;
   endfunction
 
   // skip pictures without closes so that redo_index names the next expected picture
-  task automatic settle_redo();
+  function automatic void settle_redo();
     while (redo_index < schedule.size() && redo_line >= redo_count[picture_at(redo_index)]) begin
       redo_index++;
       redo_line = 0;
     end
-  endtask
+  endfunction
 
   function automatic bit redo_free();
     return free_from >= 0 && redo_index >= free_from;
   endfunction
 
-  task automatic settle_expect();
+  function automatic void settle_expect();
     while (expect_index < schedule.size() && expect_line >= nal_count[picture_at(expect_index)]) begin
       expect_index++;
       expect_line = 0;
     end
-  endtask
+  endfunction
 
   // first macroblock of the slice that holds mb, as the expected closes give it
   function automatic int actual_start(int picture, int mb);
@@ -542,13 +637,14 @@ module babbler_vlc_tb;
     history_mb.push_back(offer_mb);
     history_slice.push_back(offer_slice);
     history_intra.push_back(offer_intra);
+    headers_taken++;
     if (history_mb.size() > HISTORY) begin
       void'(history_index.pop_front());
       void'(history_mb.pop_front());
       void'(history_slice.pop_front());
       void'(history_intra.pop_front());
     end
-    position = offer_index * mbs_per_picture + offer_mb;
+    position = schedule_base[offer_index] + offer_mb;
     if (position < header_cycle.size()) header_cycle[position] = cycle;
 
     // the first picture start after a core reset sets where comparison resumes
@@ -569,7 +665,9 @@ module babbler_vlc_tb;
       send_beat = 0;
       send_version = -1;
       send_mb++;
-      if (send_mb >= mbs_per_picture) begin
+      if (send_mb >= mbs_of(picture_at(send_index))) begin
+        if (send_index > sent_through) sent_through = send_index;
+        last_beats++;
         send_mb = 0;
         send_index++;
       end
@@ -581,7 +679,7 @@ module babbler_vlc_tb;
     longint key;
     if (send_mb == 0) assumed_start = 0;
     key = version_key(picture, send_mb, 8'h10);
-    if (!version_of.exists(key)) key = version_key(picture, send_mb, pattern_of(send_mb, assumed_start));
+    if (!version_of.exists(key)) key = version_key(picture, send_mb, pattern_of(picture, send_mb, assumed_start));
 
     // pictures coded with another MTU need patterns that the case does not hold, and their output is not compared
     if (!version_of.exists(key) && free_from >= 0 && send_index >= free_from) begin
@@ -590,7 +688,7 @@ module babbler_vlc_tb;
     end
     if (!version_of.exists(key))
       fail($sformatf("beats.hex has no version of picture %0d macroblock %0d for pattern %h (slice start %0d)",
-                     picture, send_mb, pattern_of(send_mb, assumed_start), assumed_start));
+                     picture, send_mb, pattern_of(picture, send_mb, assumed_start), assumed_start));
     send_version = version_of[key];
   endtask
 
@@ -607,7 +705,7 @@ module babbler_vlc_tb;
     offer_intra = 1'b0;
     if (beat_header[beat]) begin
       data[31:16] = assumed_start[15:0];
-      data[74] = send_mb == mbs_per_picture - 1;
+      data[74] = send_mb == mbs_of(picture_at(send_index)) - 1;
       offer_slice = assumed_start;
       offer_intra = data[34:32] <= 3'd1;
       offer_pic_start = data[35];
@@ -635,7 +733,8 @@ module babbler_vlc_tb;
     if ($isunknown({q_redo_replay, q_redo_stream, q_redo_slice_mb, q_redo_mb}))
       fail("q_redo fields unknown in a transfer");
     if (resync_wait && rst_n) fail($sformatf("notice or re-request %0d %0d %0d before the first picture after core reset", replay, slice, mb));
-    if (mb >= mbs_per_picture) fail($sformatf("q_redo_mb %0d outside the picture", mb));
+    if (history_index.size() > 0 && mb >= mbs_of(picture_at(history_index[$])))
+      fail($sformatf("q_redo_mb %0d outside the picture", mb));
 
     if (slice == mb) begin
       if (redo_free()) begin
@@ -656,6 +755,8 @@ module babbler_vlc_tb;
         redo_line++;
       end
       redo_taken++;
+      if (replay) replays_taken++;
+      else notices_taken++;
     end else begin
       if (!replay) fail($sformatf("notice with q_redo_slice_mb %0d and q_redo_mb %0d", slice, mb));
       found = find_history(mb);
@@ -671,7 +772,7 @@ module babbler_vlc_tb;
           fail($sformatf("stale re-request of macroblock %0d of picture %0d gives slice start %0d, the expected slices give %0d",
                          mb, picture, slice, expected_start));
       end
-      if (pattern_of(mb, history_slice[found]) == pattern_of(mb, slice))
+      if (pattern_of(picture, mb, history_slice[found]) == pattern_of(picture, mb, slice))
         fail($sformatf("re-request of macroblock %0d of picture %0d sent with slice start %0d: same availability under %0d",
                        mb, picture, history_slice[found], slice));
       stale_seen++;
@@ -683,6 +784,13 @@ module babbler_vlc_tb;
     if (stream != picture_stream[picture_at(index)])
       fail($sformatf("q_redo_stream %h, picture %0d has stream %h", stream, picture_at(index), picture_stream[picture_at(index)]));
 
+    // the next picture's first record waits behind this transfer, or the picture was sent before it
+    if (q_valid && !accepted && offer_is_header && offer_index == index + 1 && offer_mb == 0 && barrier_last != index) begin
+      barrier_waits++;
+      barrier_last = index;
+    end
+    if (replay && sent_through >= index) late_rerequests++;
+
     // a late notice of a picture already sent says nothing about the picture being sent
     if (replay || index >= send_index) assumed_start = slice;
     if (replay) begin
@@ -692,6 +800,8 @@ module babbler_vlc_tb;
       send_version = -1;
       resend_wait = 1'b1;
       resend_cycle = cycle + redo_latency;
+      resend_timed = 1'b1;
+      resend_offered = -1;
       if (q_valid && !accepted) offer_stale = 1'b1;
     end
   endtask
@@ -699,11 +809,22 @@ module babbler_vlc_tb;
   task automatic quantizer_step();
     bit accepted;
     bit gap;
+    bit held;
     accepted = q_valid && q_ready === 1'b1 && !core_hold;
     if (accepted) begin
       beats_accepted++;
       last_progress = cycle;
-      if (raw_beat) raw_sent = 1'b1;
+      // a resent record is taken within the redo latency of its first offer
+      if (resend_timed && resend_offered >= 0 && !offer_stale) begin
+        if (cycle - resend_offered > redo_latency)
+          fail($sformatf("resent record of macroblock %0d taken %0d cycles after it was offered", offer_mb, cycle - resend_offered));
+        resend_timed = 1'b0;
+      end
+      if (raw_beat) begin
+        void'(raw_header.pop_front());
+        void'(raw_data.pop_front());
+        raw_sent = raw_header.size() == 0;
+      end
       else begin
         if (offer_is_header) note_header_accepted();
         if (!offer_stale) advance_position();
@@ -714,26 +835,65 @@ module babbler_vlc_tb;
     if (core_live && q_redo_valid === 1'b1 && q_redo_ready) take_redo(accepted);
 
     // a re-request that was not answered is forgotten at a core reset
-    if (!rst_n) resend_wait = 1'b0;
+    if (!rst_n) begin
+      resend_wait = 1'b0;
+      resend_timed = 1'b0;
+    end
     if (resend_wait && cycle >= resend_cycle) resend_wait = 1'b0;
 
     gap_state = xorshift(gap_state);
     gap = (gap_state % 100) < in_gap_pct && rst_n && !core_hold;
-    at_gate = quantizer_on && !all_sent() && send_index == gate_index && send_mb == 0 && send_beat == 0 && !gate_open;
+    at_gate = quantizer_on && !all_sent() && send_mb == 0 && send_beat == 0
+              && (gate_closed[send_index] || send_index == pause_index);
     if (q_valid && !accepted) begin
     end else if (raw_beat && !raw_sent) begin
       q_valid <= 1'b1;
-      q_header <= 1'b0;
-      q_data <= {16{16'h0001}};
+      q_header <= raw_header[0];
+      q_data <= raw_data[0];
     end else if (quantizer_on && !raw_beat && !all_sent() && !resend_wait && !at_gate && !gap) begin
       present_beat();
+      if (resend_timed && resend_offered < 0) resend_offered = cycle + 1;
     end else begin
       q_valid <= 1'b0;
     end
 
     redo_state = xorshift(redo_state);
-    q_redo_ready <= (redo_state % 100) >= redo_stall_pct;
+    held = redo_held(accepted);
+    q_redo_ready <= (redo_state % 100) >= redo_stall_pct && !held;
   endtask
+
+  // in a picture with hold 1, q_redo_ready stays 0 until the next picture's first record has been offered
+  // for 16 cycles while a notice or re-request waits; with hold N above 1, each transfer waits N cycles
+  function automatic bit redo_held(input bit accepted);
+    int index;
+    if (history_index.size() == 0) return 1'b0;
+    index = history_index[$];
+    if (index != hold_index) begin
+      hold_index = index;
+      next_offered = 0;
+      hold_cycles = 0;
+    end
+    if (pic_hold[picture_at(index)] > 1) begin
+      // every transfer of the picture waits hold cycles
+      if (q_redo_valid !== 1'b1) begin
+        hold_cycles = 0;
+        return 1'b1;
+      end
+      hold_cycles++;
+      if (hold_cycles == pic_hold[picture_at(index)]) holds_met++;
+      return hold_cycles < pic_hold[picture_at(index)];
+    end
+    if (pic_hold[picture_at(index)] == 0 || index + 1 >= schedule.size()) return 1'b0;
+    if (q_redo_valid !== 1'b1) return 1'b1;
+    if (q_valid && !accepted && offer_is_header && offer_index == index + 1 && offer_mb == 0) next_offered++;
+    if (next_offered == 16) begin
+      holds_met++;
+      next_offered++;
+    end
+    if (next_offered > 16) return 1'b0;
+    hold_cycles++;
+    return hold_cycles <= 5000;
+  endfunction
 
   // AXI4-Stream sink
   task automatic take_beat();
@@ -756,6 +916,7 @@ module babbler_vlc_tb;
       if (!unit_free && expect_index >= schedule.size())
         fail($sformatf("unexpected AXI4-Stream beat: dest %h last %b keep %h data %h", m_axis_tdest, m_axis_tlast, m_axis_tkeep, m_axis_tdata));
       unit_exempt = !unit_free && nal_unit_single[nal_first[picture_at(expect_index)] + expect_line];
+      unit_mtu = unit_free ? free_mtu : pic_mtu[picture_at(expect_index)];
       if (m_axis_tdata[7:0] != 8'h65 && m_axis_tdata[7:0] != 8'h61)
         fail($sformatf("NAL header byte %h", m_axis_tdata[7:0]));
     end
@@ -766,9 +927,9 @@ module babbler_vlc_tb;
       assert (unit_bytes <= free_mtu)
       else fail($sformatf("NAL unit passes the MTU: %0d bytes, MTU %0d", unit_bytes, free_mtu));
     end else begin
-      assert (unit_bytes <= mtu || unit_exempt)
-      else fail($sformatf("NAL unit passes the MTU: %0d bytes, MTU %0d", unit_bytes, mtu));
-      if (unit_bytes > mtu && m_axis_tlast) $display("note: NAL unit of one macroblock passes the MTU: %0d bytes", unit_bytes);
+      assert (unit_bytes <= unit_mtu || unit_exempt)
+      else fail($sformatf("NAL unit passes the MTU: %0d bytes, MTU %0d", unit_bytes, unit_mtu));
+      if (unit_bytes > unit_mtu && m_axis_tlast) $display("note: NAL unit of one macroblock passes the MTU: %0d bytes", unit_bytes);
 
       settle_expect();
       if (expect_index >= schedule.size()) fail("AXI4-Stream beat beyond nal.hex");
@@ -795,33 +956,32 @@ module babbler_vlc_tb;
     m_axis_tready <= (stall_state % 100) >= out_stall_pct;
   endtask
 
-  // handshake outputs are 0 from the second edge after rst_n falls until the core leaves reset
+  // handshake outputs are 0 from the second edge after rst_n falls until the core leaves reset, from the
+  // first edge in test mode, where the pins act without their synchronizers
+  function automatic int sync_edges();
+    return test_mode ? 1 : 2;
+  endfunction
+
   task automatic core_reset_step();
+    bit in_reset;
     if (core_hold && (q_ready !== 1'b0 || q_redo_valid !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail($sformatf("handshake outputs during core reset: q_ready %b q_redo_valid %b m_axis_tvalid %b",
                      q_ready, q_redo_valid, m_axis_tvalid));
     if (core_live && $isunknown({q_ready, q_redo_valid, m_axis_tvalid}))
       fail($sformatf("handshake outputs unknown: q_ready %b q_redo_valid %b m_axis_tvalid %b", q_ready, q_redo_valid, m_axis_tvalid));
-    if (!rst_n) begin
-      core_rise_edges = 0;
-      if (core_fall_edges < 2) core_fall_edges++;
-      if (core_fall_edges == 2 && !core_hold) begin
-        core_hold = 1'b1;
-        core_live = 1'b0;
-        in_packet = 1'b0;
-        unit_bytes = 0;
-        if (quantizer_on) resync_wait = 1'b1;
-      end
-    end else begin
-      core_fall_edges = 0;
-      if (core_hold) begin
-        core_rise_edges++;
-        if (core_rise_edges == 2) begin
-          core_hold = 1'b0;
-          core_live = 1'b1;
-          if (quantizer_on && !q_valid) fail("no quantizer beat offered as the core leaves reset");
-        end
-      end
+    // two synchronizer stages, so a pin low at one edge alone gives one cycle of reset
+    core_sync = {core_sync[0], rst_n};
+    in_reset = test_mode ? !rst_n : !core_sync[1];
+    if (in_reset && !core_hold) begin
+      core_hold = 1'b1;
+      core_live = 1'b0;
+      in_packet = 1'b0;
+      unit_bytes = 0;
+      if (quantizer_on) resync_wait = 1'b1;
+    end else if (!in_reset && core_hold) begin
+      core_hold = 1'b0;
+      core_live = 1'b1;
+      if (quantizer_on && !q_valid && !at_gate && pause_index < 0) fail("no quantizer beat offered as the core leaves reset");
     end
   endtask
 
@@ -861,7 +1021,7 @@ module babbler_vlc_tb;
     if (!sys_rst_n) begin
       sys_rise_edges = 0;
       if (sys_fall_edges < 2) sys_fall_edges++;
-      if (sys_fall_edges == 2 && !sys_hold) begin
+      if (sys_fall_edges == sync_edges() && !sys_hold) begin
         sys_hold = 1'b1;
         sys_live = 1'b0;
       end
@@ -869,7 +1029,7 @@ module babbler_vlc_tb;
       sys_fall_edges = 0;
       if (sys_hold) begin
         sys_rise_edges++;
-        if (sys_rise_edges == 2) begin
+        if (sys_rise_edges == sync_edges()) begin
           sys_hold = 1'b0;
           sys_live = 1'b1;
         end
@@ -877,7 +1037,18 @@ module babbler_vlc_tb;
     end
   end
 
-  // register host, driven and sampled on the falling edge of sys_clk
+  // register host, driven and sampled on the falling edge of sys_clk; one thread at a time holds the port
+  bit reg_busy = 1'b0;
+
+  task automatic reg_lock();
+    while (reg_busy) @(negedge sys_clk);
+    reg_busy = 1'b1;
+  endtask
+
+  task automatic reg_unlock();
+    reg_busy = 1'b0;
+  endtask
+
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, input bit keep_request = 1'b0);
     cfg_req = 1'b1;
@@ -890,15 +1061,19 @@ module babbler_vlc_tb;
     if (!keep_request) cfg_req = 1'b0;
   endtask
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input bit locked = 1'b0);
     logic [31:0] ignored;
+    if (!locked) reg_lock();
     access(1'b1, address, data, ignored);
     @(negedge sys_clk);
+    if (!locked) reg_unlock();
   endtask
 
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input bit locked = 1'b0);
+    if (!locked) reg_lock();
     access(1'b0, address, 32'd0, data);
     @(negedge sys_clk);
+    if (!locked) reg_unlock();
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
@@ -907,14 +1082,17 @@ module babbler_vlc_tb;
     if (data !== expected) fail($sformatf("%s: register %h expected %h, got %h", what, address, expected, data));
   endtask
 
-  task automatic configure();
-    mtu_register = mtu;
-    reg_write(ADDR_MTU, mtu);
-    reg_write(ADDR_PIC_SIZE, {7'd0, 9'(height), 7'd0, 9'(width)});
+  // settings of the picture at schedule index
+  task automatic configure(input int index = 0);
+    int picture = picture_at(index);
+    mtu_register = pic_mtu[picture];
+    reg_write(ADDR_MTU, pic_mtu[picture]);
+    reg_write(ADDR_PIC_SIZE, pic_size_of(picture));
     reg_write(ADDR_APPLY, 32'd1);
-    reg_expect(ADDR_MTU, mtu, "configured MTU");
-    reg_expect(ADDR_PIC_SIZE, {7'd0, 9'(height), 7'd0, 9'(width)}, "configured PIC_SIZE");
+    reg_expect(ADDR_MTU, pic_mtu[picture], "configured MTU");
+    reg_expect(ADDR_PIC_SIZE, pic_size_of(picture), "configured PIC_SIZE");
     wait_apply_idle();
+    host_applied = index;
   endtask
 
   task automatic wait_apply_idle();
@@ -949,6 +1127,7 @@ module babbler_vlc_tb;
   task automatic check_counters();
     int total_slices = 0;
     int total_rerequests = 0;
+    int total_mbs = 0;
     int total_oversize;
     bit any_oversize;
     logic [31:0] status;
@@ -956,10 +1135,11 @@ module babbler_vlc_tb;
     foreach (schedule[i]) begin
       total_slices += nal_units[schedule[i]];
       total_rerequests += redo_rerequests[schedule[i]];
+      total_mbs += mbs_of(schedule[i]);
     end
     total_oversize = oversize * repeat_count;
     reg_expect(ADDR_SLICE_COUNT, total_slices, "SLICE_COUNT");
-    reg_expect(ADDR_MB_COUNT, schedule.size() * mbs_per_picture, "MB_COUNT");
+    reg_expect(ADDR_MB_COUNT, total_mbs, "MB_COUNT");
     reg_expect(ADDR_REDO_COUNT, total_rerequests + stale_seen, "REDO_COUNT");
     if (oversize >= 0) reg_expect(ADDR_OVERSIZE_COUNT, total_oversize, "OVERSIZE_COUNT");
     reg_read(ADDR_STATUS, status);
@@ -981,6 +1161,8 @@ module babbler_vlc_tb;
     finished = 1'b1;
     $display("stats: %0d pictures, %0d beats in, %0d NAL units out, %0d notices and close re-requests, %0d stale re-requests, %0d cycles",
              schedule.size(), beats_accepted, units_out, redo_taken, stale_seen, cycle);
+    $display("stats: %0d barrier waits, %0d late re-requests, %0d held transfers, %0d settings written, %0d during a load, %0d core resets, %0d register port resets",
+             barrier_waits, late_rerequests, holds_met, settings_written, loads_caught, core_resets, sys_resets);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1006,6 +1188,19 @@ module babbler_vlc_tb;
     rst_n = 1'b1;
   endtask
 
+  // the pin low at edges rising edges of clk, with no register access meanwhile
+  task automatic core_reset_short(input int edges);
+    @(posedge clk);
+    #(0.29 * period_ns);
+    rst_n = 1'b0;
+    core_resets++;
+    $display("note: core reset %0d at cycle %0d, low for %0d edges, picture %0d macroblock %0d sent",
+             core_resets, cycle, edges, send_index, send_mb);
+    repeat (edges) @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   task automatic wait_core_resync();
     longint start = cycle;
     while (resync_wait || core_hold || !rst_n) begin
@@ -1016,6 +1211,11 @@ module babbler_vlc_tb;
 
   // sys reset with a read held across its end, which must be answered as the port leaves reset
   task automatic sys_reset_pulse(input int hold_cycles, input bit load_pending);
+    sys_reset_enter(load_pending);
+    sys_reset_leave(hold_cycles);
+  endtask
+
+  task automatic sys_reset_enter(input bit load_pending);
     #(1.13);
     sys_rst_n = 1'b0;
     sys_resets++;
@@ -1025,6 +1225,9 @@ module babbler_vlc_tb;
     cfg_we = 1'b0;
     cfg_addr = ADDR_APPLY;
     cfg_wdata = 32'd0;
+  endtask
+
+  task automatic sys_reset_leave(input int hold_cycles);
     repeat (hold_cycles) @(negedge sys_clk);
     #(1.71);
     sys_rst_n = 1'b1;
@@ -1056,58 +1259,332 @@ module babbler_vlc_tb;
     @(negedge sys_clk);
   endtask
 
+  // picture settings: each change is written before the picture's first record, or during the load of the
+  // picture before when it has apply; the picture before is then held at its first record, and every
+  // write waits until the pictures before it are out, so that their loads are over
+
+  function automatic bit same_settings(int a, int b);
+    return pic_width[a] == pic_width[b] && pic_height[a] == pic_height[b] && pic_mtu[a] == pic_mtu[b];
+  endfunction
+
+  function automatic bit settings_change();
+    for (int i = 1; i < schedule.size(); i++)
+      if (!same_settings(picture_at(i), picture_at(i - 1))) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic plan_gates();
+    bit changed;
+    load_at = new[schedule.size()];
+    foreach (load_at[i]) load_at[i] = 1'b0;
+    for (int i = 1; i < schedule.size(); i++) begin
+      changed = !same_settings(picture_at(i), picture_at(i - 1));
+      load_at[i] = host_load_mode && changed && pic_apply[picture_at(i)] && !load_at[i - 1];
+      if (load_at[i]) gate_closed[i - 1] = 1'b1;
+      else if (changed) gate_closed[i] = 1'b1;
+    end
+  endtask
+
+  function automatic bit drained(int index);
+    settle_expect();
+    settle_redo();
+    return resync_wait || expect_index >= index && redo_index >= index && !in_packet && !resend_wait;
+  endfunction
+
+  task automatic write_settings(input int index, input bit apply);
+    int picture = picture_at(index);
+    mtu_register = pic_mtu[picture];
+    reg_write(ADDR_MTU, pic_mtu[picture], 1'b1);
+    reg_write(ADDR_PIC_SIZE, pic_size_of(picture), 1'b1);
+    if (apply) begin
+      reg_write(ADDR_APPLY, 32'd1, 1'b1);
+      host_applied = index;
+      settings_written++;
+    end
+  endtask
+
+  task automatic host_settings();
+    logic [31:0] data;
+    int polls;
+    int i = 0;
+    while (i < schedule.size()) begin
+      if (!gate_closed[i]) begin
+        i++;
+        continue;
+      end
+      while (!(at_gate && send_index == i && drained(i))) @(negedge sys_clk);
+      reg_lock();
+      if (!same_settings(picture_at(i), picture_at(host_applied))) write_settings(i, 1'b1);
+      if (i + 1 < schedule.size() && load_at[i + 1]) begin
+        // the registers change before the load of picture i, which must copy the snapshot alone
+        write_settings(i + 1, 1'b0);
+        gate_closed[i] = 1'b0;
+        polls = 0;
+        do begin
+          access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
+          polls++;
+          if (polls > 20000) fail($sformatf("settings: no load seen at the start of schedule picture %0d", i));
+        end while (!data[1]);
+        access(1'b1, ADDR_APPLY, 32'd1, data, 1'b1);
+        access(1'b0, ADDR_APPLY, 32'd0, data, 1'b0);
+        if (data[1]) loads_caught++;
+        @(negedge sys_clk);
+        host_applied = i + 1;
+        settings_written++;
+        i += 2;
+      end else begin
+        gate_closed[i] = 1'b0;
+        i++;
+      end
+      reg_unlock();
+    end
+  endtask
+
+  task automatic start_host();
+    plan_gates();
+    fork
+      host_settings();
+    join_none
+  endtask
+
+  // counters against the expected events of schedule pictures from to upto - 1, over a base
+  logic [31:0] counts[5];
+  logic [31:0] count_base[4];
+  int stale_base = 0;
+
+  task automatic read_counters();
+    reg_read(ADDR_SLICE_COUNT, counts[0]);
+    reg_read(ADDR_MB_COUNT, counts[1]);
+    reg_read(ADDR_REDO_COUNT, counts[2]);
+    reg_read(ADDR_OVERSIZE_COUNT, counts[3]);
+    reg_read(ADDR_STATUS, counts[4]);
+  endtask
+
+  task automatic expect_counters(input int from, input int upto, input string what);
+    logic [31:0] want[4];
+    string names[4] = '{"SLICE_COUNT", "MB_COUNT", "REDO_COUNT", "OVERSIZE_COUNT"};
+    for (int k = 0; k < 4; k++) want[k] = count_base[k];
+    for (int i = from; i < upto; i++) begin
+      want[0] += nal_units[picture_at(i)];
+      want[1] += mbs_of(picture_at(i));
+      want[2] += redo_rerequests[picture_at(i)];
+    end
+    want[2] += stale_seen - stale_base;
+    repeat (20) @(negedge sys_clk);
+    read_counters();
+    for (int k = 0; k < 4; k++)
+      if (counts[k] !== want[k])
+        fail($sformatf("%s %s: expected %0d, got %0d (schedule pictures %0d to %0d)", what, names[k], want[k], counts[k], from, upto - 1));
+    if (counts[4] !== 32'd0) fail($sformatf("%s STATUS: expected 00000000, got %h", what, counts[4]));
+  endtask
+
+  // the quantizer stops at the first record of schedule picture index once everything before it is out
+  task automatic quiet_at(input int index);
+    pause_index = index;
+    forever begin
+      @(posedge clk);
+      if (at_gate && send_index == index && !resync_wait && q_redo_valid !== 1'b1 && drained(index)) break;
+      if (all_sent()) fail($sformatf("quiet point at schedule picture %0d not reached", index));
+      if (cycle - last_progress > 40000) fail("watchdog: no transfer for 40000 cycles");
+    end
+    wait_clk(200);
+    @(negedge sys_clk);
+  endtask
+
+  task automatic resume();
+    while (core_hold || !rst_n) @(posedge clk);
+    pause_index = -1;
+    wait_core_resync();
+  endtask
+
   // tests
   task automatic run_traffic();
+    int holds_needed = 0;
     configure();
+    if (settings_change()) start_host();
     quantizer_on = 1'b1;
     wait_traffic_done();
     check_counters();
+    if (barrier_min >= 0 && barrier_waits < barrier_min)
+      fail($sformatf("%0d records waited at the picture barrier, the case needs %0d", barrier_waits, barrier_min));
+    foreach (schedule[i]) if (pic_hold[schedule[i]] == 1) holds_needed++;
+    if (holds_met < holds_needed)
+      fail($sformatf("%0d notices or re-requests held while the next picture was offered, the case holds %0d pictures", holds_met, holds_needed));
+    if (late_min >= 0 && late_rerequests < late_min)
+      fail($sformatf("%0d re-requests after their picture's last beat, the case needs %0d", late_rerequests, late_min));
     if (test_name == "workload") report_window();
   endtask
 
   // about three times what a design at the budget needs
   function automatic longint watchdog_cycles();
-    return longint'(schedule.size()) * mbs_per_picture * 400 + longint'(redo_replay.size()) * repeat_count * redo_latency * 2 + 100000;
+    longint total_mbs = 0;
+    foreach (schedule[i]) total_mbs += mbs_of(schedule[i]);
+    return total_mbs * 400 + longint'(redo_replay.size()) * repeat_count * redo_latency * 2 + longint'(schedule.size()) * 3000 + 100000;
   endfunction
 
+  // moments of a core reset, found at the ports
+  localparam int M_PACKET = 0;
+  localparam int M_REREQUEST = 1;
+  localparam int M_NOTICE = 2;
+  localparam int M_HEADER = 3;
+  localparam int M_LAST = 4;
+  localparam int M_HELD = 5;
+  localparam int M_RESEND = 6;
+  localparam int M_BARRIER = 7;
+
+  task automatic wait_moment(input int kind, input int delay, input int limit, output bit found);
+    longint headers = headers_taken;
+    longint replays = replays_taken;
+    longint notices = notices_taken;
+    longint lasts = last_beats;
+    found = 1'b0;
+    while (!found && send_index < limit) begin
+      @(posedge clk);
+      if (resync_wait || core_hold) continue;
+      case (kind)
+        M_PACKET: found = in_packet;
+        M_REREQUEST: found = replays_taken > replays;
+        M_NOTICE: found = notices_taken > notices;
+        M_HEADER: found = headers_taken > headers;
+        M_LAST: found = last_beats > lasts;
+        M_HELD: found = q_redo_valid === 1'b1 && !q_redo_ready;
+        M_RESEND: found = resend_wait;
+        M_BARRIER: found = q_valid && q_ready !== 1'b1 && offer_is_header && offer_mb == 0 && offer_index > 0;
+        default: found = 1'b0;
+      endcase
+    end
+    if (found) wait_clk(delay);
+  endtask
+
+  int short_resets = 40;
+
   task automatic run_core_reset();
-    logic [31:0] status;
-    int target;
+    int kinds[12] = '{M_PACKET, M_REREQUEST, M_HEADER, M_NOTICE, M_HEADER, M_LAST, M_HEADER, M_RESEND, M_HEADER,
+                      M_BARRIER, M_HEADER, M_HELD};
+    int delays[12] = '{0, 0, 12, 2, 40, 0, 70, 0, 25, 0, 100, 3};
+    int holds[12] = '{9, 5, 7, 11, 3, 6, 13, 4, 5, 8, 6, 5};
+    bit found;
+    int reached = 0;
+    int polls;
+    logic [31:0] data;
+    int quiet_b;
+    int quiet_c;
+    host_load_mode = 1'b0;
     configure();
+    start_host();
     quantizer_on = 1'b1;
 
-    // mid-packet: a NAL unit has started and a full picture remains to be sent
-    while (!(in_packet && send_index + 2 < schedule.size())) begin
-      @(posedge clk);
-      if (all_sent()) fail("core reset: no open NAL unit found early enough");
+    // one-cycle resets about 100 cycles after a notice taken at once, when the macroblock after the
+    // re-coded one is handed on for merging
+    redo_stall_pct = 0;
+    for (int k = 0; k < short_resets; k++) begin
+      wait_moment(M_NOTICE, 100 + k % 10, schedule.size() - 40, found);
+      if (!found) fail($sformatf("core reset: no notice for short pulse %0d", k));
+      core_reset_short(1);
+      wait_core_resync();
     end
-    core_reset_pulse(9);
-    wait_core_resync();
+    redo_stall_pct = 20;
 
-    // mid-slice: some macroblocks after a close in a later picture
-    target = redo_taken;
-    while (!(redo_taken > target && send_mb > 2 && send_index + 1 < schedule.size() && !resync_wait)) begin
-      @(posedge clk);
-      if (all_sent()) fail("core reset: no slice open late enough");
+    // busy moments, each followed by the next picture start
+    foreach (kinds[k]) begin
+      wait_moment(kinds[k], delays[k], schedule.size() - 24, found);
+      if (!found) begin
+        $display("note: core reset moment %0d not reached", k);
+        continue;
+      end
+      reached++;
+      core_reset_pulse(holds[k]);
+      wait_core_resync();
     end
-    wait_clk(17);
-    core_reset_pulse(23);
-    wait_core_resync();
+    if (reached < 9) fail($sformatf("core reset: only %0d of 12 moments reached", reached));
 
+
+    // a core reset during a load of the snapshot: the load ends, and the next picture start loads again
+    quiet_b = send_index + 2;
+    quiet_at(quiet_b);
+    reg_write(ADDR_APPLY, 32'd1);
+    reg_lock();
+    pause_index = -1;
+    polls = 0;
+    do begin
+      access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
+      polls++;
+      if (polls > 20000) fail("core reset: no load seen at the picture start");
+    end while (!data[1]);
+    cfg_req = 1'b0;
+    reg_unlock();
+    core_reset_pulse(5);
+    wait_core_resync();
+    wait_apply_idle();
+
+    // a core reset with nothing in flight leaves the counters alone, and they are exact from there
+    quiet_b = send_index + 2;
+    quiet_at(quiet_b);
+    read_counters();
+    if (counts[4] !== 32'd0) fail($sformatf("STATUS %h after core resets", counts[4]));
+    for (int k = 0; k < 4; k++) count_base[k] = counts[k];
+    core_reset_pulse(6);
+    while (core_hold || !rst_n) @(posedge clk);
+    stale_base = stale_seen;
+    expect_counters(quiet_b, quiet_b, "after a quiet core reset");
+    resume();
+
+    // test mode: both resets act without their synchronizers
+    quiet_c = quiet_b + 5;
+    quiet_at(quiet_c);
+    expect_counters(quiet_b, quiet_c, "before test mode");
+    test_mode = 1'b1;
+    sys_reset_direct();
+    configure(quiet_c);
+    core_reset_pulse(4);
+    for (int k = 0; k < 4; k++) count_base[k] = 0;
+    stale_base = stale_seen;
+    resume();
     wait_traffic_done();
-    repeat (20) @(negedge sys_clk);
-    reg_expect(ADDR_APPLY, 32'd1, "APPLY after core reset");
-    reg_read(ADDR_STATUS, status);
-    if (status[2] !== 1'b0) fail("STATUS.format_err after core reset traffic");
+    expect_counters(quiet_c, schedule.size(), "in test mode");
+    reg_expect(ADDR_APPLY, 32'd1, "APPLY after core resets");
+  endtask
+
+  // register port reset in test mode, with a read held across its end
+  task automatic sys_reset_direct();
+    reg_lock();
+    @(negedge sys_clk);
+    #(1.13);
+    sys_rst_n = 1'b0;
+    sys_resets++;
+    $display("note: register port reset %0d at cycle %0d in test mode", sys_resets, cycle);
+    @(negedge sys_clk);
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_APPLY;
+    cfg_wdata = 32'd0;
+    repeat (3) @(negedge sys_clk);
+    #(1.71);
+    sys_rst_n = 1'b1;
+    // the pin acts directly, so the first rising edge after it rises already sees the request
+    @(negedge sys_clk);
+    if (cfg_ack !== 1'b1) fail("no cfg_ack on the first edge after the register port reset in test mode");
+    if (cfg_rdata !== 32'd0) fail($sformatf("APPLY after register port reset: expected 00000000, got %h", cfg_rdata));
+    cfg_req = 1'b0;
+    @(negedge sys_clk);
+    reg_unlock();
+    reg_expect(ADDR_MTU, MTU_RESET, "MTU after register port reset in test mode");
+    reg_expect(ADDR_PIC_SIZE, PIC_SIZE_RESET, "PIC_SIZE after register port reset in test mode");
+    read_counters();
+    foreach (counts[k])
+      if (counts[k] !== 32'd0) fail($sformatf("counter %0d after register port reset in test mode: %h", k, counts[k]));
   endtask
 
   task automatic run_sys_reset();
     logic [31:0] data;
     int polls;
-    int total_slices = 0;
-    int total_rerequests = 0;
+    int gate;
+    int quiet;
     configure();
-    gate_index = schedule.size() > 2 ? 2 : 1;
+    gate = schedule.size() > 2 ? 2 : 1;
+    quiet = gate + 3;
+    if (quiet >= schedule.size()) fail("register port reset: the case needs six pictures");
+    gate_closed[gate] = 1'b1;
     quantizer_on = 1'b1;
 
     // mid-traffic
@@ -1119,11 +1596,9 @@ module babbler_vlc_tb;
     sys_reset_pulse(6, 1'b0);
 
     // during a load of the snapshot at the picture start behind the gate
-    reg_write(ADDR_MTU, mtu);
-    reg_write(ADDR_PIC_SIZE, {7'd0, 9'(height), 7'd0, 9'(width)});
-    reg_write(ADDR_APPLY, 32'd1);
+    configure_registers();
     while (!at_gate) @(negedge sys_clk);
-    gate_open = 1'b1;
+    gate_closed[gate] = 1'b0;
     polls = 0;
     do begin
       access(1'b0, ADDR_APPLY, 32'd0, data);
@@ -1133,23 +1608,44 @@ module babbler_vlc_tb;
     cfg_req = 1'b0;
     sys_reset_pulse(5, 1'b1);
 
+    // a picture start while the register port is held in reset, after an APPLY of other settings: its
+    // load meets the reset and ends without a copy, so the picture keeps the shadow copy
+    quiet_at(quiet - 1);
+    reg_write(ADDR_MTU, 32'd600);
+    reg_write(ADDR_PIC_SIZE, 32'h0003_0004);
+    reg_write(ADDR_APPLY, 32'd1);
+    @(negedge sys_clk);
+    sys_reset_enter(1'b1);
+    pause_index = -1;
+    while (!(history_index.size() > 0 && history_index[$] == quiet - 1 && history_mb[$] >= 1)) @(posedge clk);
+    wait_clk(300);
+    @(negedge sys_clk);
+    sys_reset_leave(1);
+
+    // with nothing in flight, after an APPLY of other settings: the snapshot is gone, so the later
+    // pictures keep the shadow copy, and the counters are exact from zero
+    quiet_at(quiet);
+    reg_write(ADDR_MTU, 32'd700);
+    reg_write(ADDR_PIC_SIZE, 32'h0005_0009);
+    reg_write(ADDR_APPLY, 32'd1);
+    @(negedge sys_clk);
+    sys_reset_pulse(4, 1'b0);
+    for (int k = 0; k < 4; k++) count_base[k] = 0;
+    stale_base = stale_seen;
+    expect_counters(quiet, quiet, "after a quiet register port reset");
+    pause_index = -1;
+
     wait_traffic_done();
     repeat (20) @(negedge sys_clk);
     reg_expect(ADDR_APPLY, 32'd0, "APPLY at the end");
     reg_expect(ADDR_MTU, MTU_RESET, "MTU at the end");
+    expect_counters(quiet, schedule.size(), "after register port resets");
+  endtask
 
-    // events before the last reset are gone, so the counters can only be bounded
-    foreach (schedule[i]) begin
-      total_slices += nal_units[schedule[i]];
-      total_rerequests += redo_rerequests[schedule[i]];
-    end
-    reg_read(ADDR_SLICE_COUNT, data);
-    if (data > total_slices) fail($sformatf("SLICE_COUNT %0d after register port reset, %0d slices in all", data, total_slices));
-    reg_read(ADDR_MB_COUNT, data);
-    if (data == 0 || data > schedule.size() * mbs_per_picture)
-      fail($sformatf("MB_COUNT %0d after register port reset, %0d macroblocks in all", data, schedule.size() * mbs_per_picture));
-    reg_read(ADDR_REDO_COUNT, data);
-    if (data > total_rerequests + stale_seen) fail($sformatf("REDO_COUNT %0d after register port reset", data));
+  task automatic configure_registers();
+    reg_write(ADDR_MTU, mtu);
+    reg_write(ADDR_PIC_SIZE, {7'd0, 9'(height), 7'd0, 9'(width)});
+    reg_write(ADDR_APPLY, 32'd1);
   endtask
 
   task automatic regs_reset_values();
@@ -1275,7 +1771,7 @@ module babbler_vlc_tb;
     configure();
     free_mtu = 1000;
     free_from = 2;
-    gate_index = 1;
+    gate_closed[1] = 1'b1;
     if (schedule.size() < 3) fail("regs: the case needs three pictures");
     count_free_units();
     if (free_units_over == 0) fail($sformatf("regs: no NAL unit of the later pictures passes %0d bytes, so the new MTU cannot show", free_mtu));
@@ -1286,7 +1782,7 @@ module babbler_vlc_tb;
     reg_expect(ADDR_APPLY, 32'd1, "APPLY before the load");
 
     // APPLY while the core loads the old snapshot: picture 1 keeps the case MTU, later pictures take the new one
-    gate_open = 1'b1;
+    gate_closed[1] = 1'b0;
     polls = 0;
     do begin
       access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
@@ -1318,6 +1814,8 @@ module babbler_vlc_tb;
     end
 
     // a block beat where a header record is due sets format_err, which only a one clears
+    raw_header = '{1'b0};
+    raw_data = '{{16{16'h0001}}};
     raw_beat = 1'b1;
     while (!raw_sent) @(posedge clk);
     repeat (30) @(negedge sys_clk);
@@ -1333,7 +1831,34 @@ module babbler_vlc_tb;
     core_reset_pulse(8);
     repeat (30) @(negedge sys_clk);
     reg_expect(ADDR_STATUS, 32'd0, "STATUS after core reset");
+
+    // a header record where a block is due, after the first blocks of an I_NxN macroblock that opens a
+    // picture, sets format_err again; only a core reset ends the undefined stream
+    raw_header = '{1'b1, 1'b0, 1'b0, 1'b1};
+    raw_data = '{format_record(), {16{16'h0003}}, {16{16'hFFFF}}, format_record()};
+    raw_sent = 1'b0;
+    raw_beat = 1'b1;
+    while (!raw_sent) @(posedge clk);
+    raw_beat = 1'b0;
+    repeat (30) @(negedge sys_clk);
+    reg_expect(ADDR_STATUS, 32'd4, "STATUS after a header record in place of a block");
+    core_reset_pulse(8);
+    repeat (30) @(negedge sys_clk);
+    reg_expect(ADDR_STATUS, 32'd4, "STATUS after core reset");
+    reg_write(ADDR_STATUS, 32'd4);
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after clearing format_err");
   endtask
+
+  // an IDR picture's first record: I_NxN, QP 26, luma pattern 15, every Intra4x4PredMode DC
+  function automatic logic [255:0] format_record();
+    logic [255:0] data = '0;
+    data[35] = 1'b1;
+    data[41:36] = 6'd26;
+    data[47:42] = 6'd15;
+    data[72] = 1'b1;
+    data[191:128] = {16{4'd2}};
+    return data;
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1342,20 +1867,23 @@ module babbler_vlc_tb;
       $fatal(1, "no test");
     end
     case (test_name)
-      "stress", "core_reset", "sys_reset": case_name = "syntax";
-      "regs": case_name = "syntax";
+      "stress", "sys_reset", "regs": case_name = "syntax";
+      "core_reset": begin
+        case_name = "boundary";
+        repeat_count = 3;
+      end
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("repeat=%d", repeat_count));
-    void'($value$plusargs("redo_stall_pct=%d", redo_stall_pct));
 
     read_config();
     read_beats();
     read_nal();
     read_redo();
     check_case();
+    if (test_name == "core_reset") redo_stall_pct = 20;
     if (test_name == "stress") begin
       in_gap_pct = 30;
       out_stall_pct = 50;
@@ -1363,6 +1891,8 @@ module babbler_vlc_tb;
     void'($value$plusargs("in_gap_pct=%d", in_gap_pct));
     void'($value$plusargs("out_stall_pct=%d", out_stall_pct));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("redo_stall_pct=%d", redo_stall_pct));
+    void'($value$plusargs("short_resets=%d", short_resets));
     gap_state = seeded(seed, 32'h0000_6A09);
     stall_state = seeded(seed, 32'h0000_BB67);
     redo_state = seeded(seed, 32'h0000_3C6E);
@@ -1370,8 +1900,13 @@ module babbler_vlc_tb;
     repeat (repeat_count)
       for (int p = 0; p < pictures; p++) schedule.push_back(p);
     case_loaded = 1'b1;
-    header_cycle = new[schedule.size() * mbs_per_picture];
+    schedule_base = new[schedule.size() + 1];
+    schedule_base[0] = 0;
+    foreach (schedule[i]) schedule_base[i + 1] = schedule_base[i] + mbs_of(schedule[i]);
+    header_cycle = new[schedule_base[schedule.size()]];
     foreach (header_cycle[i]) header_cycle[i] = 0;
+    gate_closed = new[schedule.size()];
+    foreach (gate_closed[i]) gate_closed[i] = 1'b0;
     $display("test %s, case %s: %0d by %0d macroblocks, %0d pictures, MTU %0d, R %0d, gaps %0d%%, stalls %0d%%, seed %0d",
              test_name, case_name, width, height, schedule.size(), mtu, redo_latency, in_gap_pct, out_stall_pct, seed);
 
