@@ -21,7 +21,7 @@ conformance:
 	$(PYTHON) model/conformance.py --out build/conformance
 
 bench-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 model:
 	sh model/murphi/run.sh build/murphi

@@ -68,6 +68,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and scan output buffers are added after synthesis"
 
+# unused register-port bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "byte address bits 1:0 are ignored, and no register has a field in write data bits 15:12 or 31:25"
+
 # crossings between clk and sys_clk, all in vlc_cdc
 [[crossing]]
 scheme = "synchroniser"

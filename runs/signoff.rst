@@ -1,0 +1,90 @@
+First whole sign-off
+====================
+
+The whole sign-off ran once on the routed layout and the GDS that ``make gds``
+built from commit 9376bc1 (``signoff run signoff/babbler_vlc.toml -j 4``, about
+75 minutes, most of it in DRC). The layout, timing and deck checks read that
+layout. The testbench, however, was being extended in the work tree while the
+run went on, and a run that needs a new test case was already listed without
+its files, so the checks that run the testbench failed on a missing file and
+say nothing about the design. They were run again on the committed testbench
+(see the last section).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures or cause
+   * - lock, design, size, placement, macros, grid
+     - pass
+     -
+   * - equiv, rtl
+     - pass
+     - the routed netlist equals the synthesized one and the RTL
+   * - crossings
+     - pass
+     - two handshakes, their qualified data and both reset pins
+   * - slack, corners, parasitics
+     - pass
+     - setup and hold in ``func`` and ``shift``, SS and FF, extracted
+   * - clocks, electrical
+     - pass
+     -
+   * - sdc, constrained, exceptions
+     - pass
+     -
+   * - power, ir
+     - pass
+     - static drop 2.08% on VDD, 1.87% on VSS (limit 3%)
+   * - routing
+     - pass
+     - no marker, open or short; signals on M1 to M7
+   * - lvs
+     - pass
+     -
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - structure
+     - fail
+     - 13 unread inputs: ``cfg_addr[1:0]`` and write-data bits that no
+       register uses; listed under ``[[allow]]`` since, with their reason
+   * - bench, coverage, gatesim, mutants
+     - fail (run error)
+     - ``tests/cases/boundary/config.txt`` missing in the work tree; gate
+       simulation passed every other run on both netlists from three
+       random starts and from all ones
+   * - drc
+     - see below
+     -
+
+Report excerpt::
+
+    PASS  crossings    8 of 8 items passed, 316 s
+    PASS  equiv        6 of 6 items passed, 375 s
+    PASS  lvs          7 of 7 items passed, 1700 s
+    PASS  slack        36 of 36 items passed, 2014 s
+    PASS  ir           2 of 2 items passed, 3338 s
+    PASS  clocks       16 of 16 items passed, 3534 s
+    PASS  routing      6 of 6 items passed, 4447 s
+    FAIL  structure    5 of 6 items passed, 100 s
+            fail unread_input: 13 unread inputs not listed under [[allow]]
+
+The same layout measured by the project's own checks (``make check-own``):
+insertion 237.9 to 302.6 ps and 64.8 ps of skew across every flop and SRAM
+clock pin on ``clk``, port registers within 7.1 ps of the mean, 4,057 hold
+buffers of 339.1 um2 (2.45% of the cell area), no SLVT cell, all 17 scan
+chains shifting bit by bit, and every control output known after reset.
+
+Checks of the committed testbench
+---------------------------------
+
+On the committed testbench the bench check passes all its runs, and coverage
+reaches 99.3% of lines and 98.6% of branches (commit fcb4ea0). After the
+bench's boundary cases and extreme levels were added (commit a094c67), all
+twelve runs pass in 11 s and the mutant check catches 28 of 30 drawn mutants
+and 17 of 20 in control logic.
