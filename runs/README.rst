@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build. The flow stops at placement for now, so overflow
-and DRC are not measured yet. Slacks are at the slow corner in mode ``func``, with ideal clocks and
-wires estimated from the placement. Area is the standard-cell area without taps and macros, and
-cells counts the standard cells without taps. A commit marked + was run with RTL in the work tree
-that was not yet committed (the lanes, packer, NAL writer and register units). The first four runs
-read the same RTL, and the last two a later version of it.
+Each row is one run of the flow from a clean build, with the figures of the last stage it reached.
+Up to placement, slacks are at the slow corner in mode ``func``, with ideal clocks and wires estimated
+from the placement; after the clock tree, setup is the worst of the slow and fast corners and hold the
+worst of both (the fast one), on estimated, global-route or extracted wires as the stage has them.
+Overflow is the global route's, DRC the detailed router's count. Area is the standard-cell area
+without taps, fillers and macros, and cells counts the standard cells without taps and fillers. A
+commit marked + was run with files in the work tree that were not yet committed: RTL for the first six
+rows, the flow's own files after that. The first four runs read the same RTL, the next two a later
+version, and the 54% runs the RTL of their commits.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +91,50 @@ read the same RTL, and the last two a later version of it.
      - 
      - 13,267
      - 90,127
+   * - 54%, slice buffers in a row facing west
+     - 2026-12-20
+     - 95050bf+
+     - placement
+     - -6.4
+     - -7.1
+     - +13.0
+     - 
+     - 
+     - 13,279
+     - 90,313
+   * - 54%, slice buffers in facing pairs
+     - 2026-12-20
+     - 95050bf+
+     - placement
+     - +31.7
+     - 0
+     - +12.9
+     - 
+     - 
+     - 13,278
+     - 90,310
+   * - clock tree trials, ten variants
+     - 2026-12-20
+     - 95050bf+, 856456f+
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - clock tree to the plan, routed
+     - 2026-12-20
+     - 856456f+
+     - GDS
+     - +45.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 13,826
+     - 95,829
 
 Records
 -------
@@ -100,12 +147,17 @@ Records
    * - ``lanes.rst``
      - cell counts at four and six lanes
    * - ``floorplan.rst``
-     - outline, macro arrangement and the context row
+     - outline at 54%, the slice-buffer row and the context row
    * - ``constraints.rst``
      - treatment of the reset pins
    * - ``placement.rst``
      - timing after placement, worst paths by unit, stage times
+   * - ``clock.rst``
+     - the clock tree's trunk, taps, gates and SRAM branches, and the trials behind them
+   * - ``route.rst``
+     - each stage's figures from the clock tree to the GDS, sign-off on the routed DEF, stage times
    * - ``checks.rst``
      - the flow's own checks, each seen to fail on a bad input
 
-``babbler_vlc_placed.png`` is the placed layout of the last run in the table.
+``babbler_vlc_placed.png`` is the placed layout of the last run in the table, without wires, and
+``babbler_vlc_routed.png`` the routed layout with the signal wires on M1 to M7.

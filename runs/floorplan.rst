@@ -1,8 +1,9 @@
 Floorplan at six lanes
 ======================
 
-The floorplan script sizes the core from the synthesized area and then grows it, at the same 1.6:1
-aspect, until the macro arrangement fits with the 14 um clearances. At six lanes the macros decide.
+The floorplan script sizes the core for the specification's 54% starting utilization at 1.6:1 and
+grows it only where the macro arrangement needs more room. The arrangement is that of *BABBLER-VLC
+specification*, section Floorplan; the outline is now set by the utilization.
 
 Outline
 -------
@@ -14,20 +15,26 @@ Outline
      - derivation
      - core height (um)
    * - 54% utilization
-     - (11,489 um2 cells + 24,311 um2 macros) / 0.54 = 66,297 um2 at 1.6:1
+     - (11,502 um2 cells + 24,311 um2 macros) / 0.54 = 66,321 um2 at 1.6:1
      - 203.6
    * - bank rows
-     - three lane cells of 2 x 33.25 + 25 um, 14 um apart, 302.5 um wide, at 1.6:1
-     - 189.1
-   * - middle band
-     - 2 x 46.8 um of bank rows, plus two slice-buffer rows of 42 um 14 um apart, plus 14 um to
-       each bank row: 93.6 + 98.0 + 28.0
-     - 219.6
+     - three lane cells of 2 x 33.25 + 25 um, 14 um apart, 303.25 um wide, at 1.6:1
+     - 189.5
+   * - middle band, across
+     - 40 um ingress, 16.7 um header column, context row 78.9 um, slice-buffer row 110.0 um, 24 um
+       NAL writer and at least 20 um each for the header unit and the packer, at 1.6:1
+     - 193.6
+   * - middle band, up
+     - 2 x 46.8 um of bank rows, a 57.2 um header column, 14 um to each bank row
+     - 178.8
 
-The core is therefore 352.51 x 220.32 um (height rounded up to 2.16 um, eight rows and 45 M4 tracks),
-77,665 um2, with a 2.16 um margin to the die (356.83 x 224.64 um). The starting utilization is 46.1%
-instead of 54%, and 48.8% after placement. A core of 54% would be about 326 x 204 um, which leaves a
-middle band of 110 um, too low for two slice buffers stacked with their clearances.
+The core is therefore 328.32 x 205.20 um (95 rows of 2.16 um; 94 rows would give 54.3%), 67,371
+um2, with a 2.16 um margin to the die (332.64 x 209.52 um). The starting utilization is 53.1% (53.2%
+for the later RTL), and 56.5% after placement. The middle band is 111.6 um high, 83.6 um clear of the
+14 um keep-outs, and holds one row of 42 um macros in its middle.
+
+The earlier outline, 352.51 x 220.32 um at 46.1%, was grown to fit the slice buffers in two columns of
+two at the east end. One row of four in the middle band needs no more height than the context row.
 
 Macros
 ------
@@ -44,33 +51,70 @@ on the 0.048 um M4 track grid, so that every macro pin sits on a track.
      - orientation
    * - banks, lanes 0 to 2 (north) and 3 to 5 (south), set 0
      - 0, 105.84, 211.68
-     - 173.52, 0
+     - 158.40, 0
      - MY, pins east into the lane channel
    * - banks, set 1
      - 58.32, 164.16, 270.00
-     - 173.52, 0
+     - 158.40, 0
      - R0, pins west into the lane channel
    * - header memories 0 and 1
      - 40.18
-     - 81.55, 117.17
-     - toward their logic in a trial placement (MY, pins east, in the last run)
+     - 73.97, 109.58
+     - toward their logic in a trial placement (MY, pins east)
    * - context memories 0 to 2
-     - 175.82, 212.54, 243.65
-     - 89.14
-     - toward their logic in a trial placement (all R0, pins west, in the last run)
-   * - slice buffers 0 and 2
-     - 274.75
-     - 61.15, 117.17
-     - MY, pins east into the packer channel
-   * - slice buffers 1 and 3
-     - 311.47
-     - 61.15, 117.17
-     - R0, pins west into the packer channel
+     - 85.97, 117.07, 148.18
+     - 81.60
+     - R0, pins west toward the header unit; a trial placement may turn them
+   * - slice buffers 0 to 3
+     - 193.97, 225.07, 256.18, 287.28
+     - 81.60
+     - MY, R0, MY, R0: each pair faces the packer's cells in the 14.38 um channel between them
 
-Lane channels are 25.07 um after rounding, lane cells 14.02 um apart. The context and packer channels
-are 20 um. Every macro has a 2 um halo in which rows are cut, and soft placement blockages 8 um deep
-cover the 14 channel mouths that face the middle band. The ingress keeps 40 um at the west end of the
-middle band and the NAL writer 24 um at the east end.
+The context row stands midway between the header column and the slice-buffer row, which leaves 29.1
+um to the header unit on its west and as much to the packer on its east; the NAL writer keeps the 24.3
+um between the slice buffers and the east edge. Lane channels are 25.07 um after rounding, lane
+cells 14.02 um apart, and the gaps in the middle row 14.38 um. Every macro has a 2 um halo in which
+rows are cut, and soft placement blockages 8 um deep cover the 22 openings that face the middle band:
+10 of the bank rows and the 6 gaps of the middle row at both ends.
+
+The register port's pins lie on the south edge in the 25 um east of the south bank row; the 14 um
+clearance from both that row and the corner left no room there.
+
+Slice-buffer row
+----------------
+
+Each slice buffer's own nets (address, enables and read data) run to the packer: the address and
+enable registers and the read multiplexer. The first row, all four facing west, failed the orientation
+check, because the placer put those cells between the macros, in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - spans x (um)
+     - its cells at x (um), all R0
+     - orientation adopted
+   * - slice buffer 0
+     - 196.1 to 212.8
+     - 225.9
+     - MY
+   * - slice buffer 1
+     - 227.2 to 244.0
+     - 227.2
+     - R0
+   * - slice buffer 2
+     - 258.3 to 275.1
+     - 275.8
+     - MY
+   * - slice buffer 3
+     - 289.4 to 306.2
+     - 277.9
+     - R0
+
+Turned in pairs, with the same 14 um gaps and length, the row passed, and setup slack at placement
+went from -6.4 to +31.7 ps. The same run had the first context memory facing east across a 20 um
+channel (the trial placement's choice) with its cells at x = 83.5 um, behind it; the context row now
+starts with all three facing the header unit, 14 um apart, as the specification has it.
 
 Context row
 -----------
@@ -105,11 +149,11 @@ counting the drivers of a memory's inputs and the loads of its outputs, clock as
 
 The floorplan stage now places the cells once, without timing, turns each header and context memory
 so that its pin edge faces the mean position of the cells on its own data nets, and clears that
-placement. This costs about 2 s. In the last run it turned ``g_ctx[0]`` back to R0 and left the
-header memories at MY. The 20 um channel between the first two context memories stays, with its
-mouths blocked like the lane channels.
+placement. This costs about 2 s. At 46% it turned ``g_ctx[0]`` back to R0. At 54% the row starts
+with all three facing west, 14 um apart, and the trial placement kept them so and left the header
+memories at MY; the 20 um channel between the first two is gone.
 
 The check tolerates cells beside a macro, north or south of it, and fails only when their mean lies
 behind the macro's back edge.
 
-Not checked yet: routing through the 14 um gaps and channel mouths, which comes with global routing.
+The global route over this floorplan has no overflow (``route.rst``).
