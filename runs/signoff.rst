@@ -3,7 +3,7 @@ First whole sign-off
 
 The whole sign-off ran once on the routed layout and the GDS that ``make gds``
 built from commit 9376bc1 (``signoff run signoff/babbler_vlc.toml -j 4``, about
-75 minutes, most of it in DRC). The layout, timing and deck checks read that
+90 minutes, most of it in DRC). The layout, timing and deck checks read that
 layout. The testbench, however, was being extended in the work tree while the
 run went on, and a run that needs a new test case was already listed without
 its files, so the checks that run the testbench failed on a missing file and
@@ -59,8 +59,18 @@ Results
        simulation passed every other run on both netlists from three
        random starts and from all ones
    * - drc
-     - see below
-     -
+     - fail
+     - 311 markers in two rules that stock blocks do not break: 268 of
+       M6.W.2 and 43 of V7.M7.EN.1, all at supply via stacks; 65,427
+       markers in 13 rules that stock blocks break too are not judged
+   * - record
+     - fail
+     - no ``runs/signoff.csv`` yet
+
+Figures: setup slack +53.5 ps (SS, ``func``), hold slack +8.9 ps (FF),
+clock latency 257.7 ps and skew 51.6 ps at SS, power 164.0 mW of which 143.1
+mW in the macros, IR drop 2.08% (13.1 mV), 95,829 placed cells, 13,826 um2 of
+cells, utilization 57.0% after routing, die 332.64 x 209.52 um.
 
 Report excerpt::
 
@@ -73,6 +83,16 @@ Report excerpt::
     PASS  routing      6 of 6 items passed, 4447 s
     FAIL  structure    5 of 6 items passed, 100 s
             fail unread_input: 13 unread inputs not listed under [[allow]]
+    FAIL  drc          3 of 5 items passed, 5380 s
+            fail rule/M6.W.2: 268 of 'Max. vertical width of M6 : 640nm'
+            fail rule/V7.M7.EN.1: 43 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+            note: 65427 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The DRC markers all sit on the supply grid. The M5-to-M8 via stacks under
+the 1.6 um M8 straps leave M6 pads taller than the rule allows, and some V7
+cuts lack their M7 enclosure on two opposite sides. The next grid keeps the
+stacks to six rows of cuts; both rows stand in ``signoff/pending`` until a
+run shows them clean.
 
 The same layout measured by the project's own checks (``make check-own``):
 insertion 237.9 to 302.6 ps and 64.8 ps of skew across every flop and SRAM
