@@ -21,7 +21,10 @@ for lib in $SLOW_LIBS_LIST $MACRO_LIBS_LIST; do
 done
 sources=()
 while read -r file; do
-    sources+=("$root/$file")
+    case $file in
+    /*) sources+=("$file") ;;
+    *) sources+=("$root/$file") ;;
+    esac
 done < "$file_list"
 
 # the scan outputs are not in the RTL's function: off the reference and off the netlist
