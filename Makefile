@@ -128,9 +128,11 @@ check-floorplan: $(BUILD)/placed.odb
 
 ci-flow: place check-floorplan
 
-# placed netlist against the RTL
-equivalence: $(BUILD)/placed.odb
-	$(PROVE) $(TOP) $(LANES) $(BUILD)/placed.v $(BUILD)/synth.files $(BUILD)/synth_stages $(BUILD)/equivalence
+# a stage's netlist against the RTL: placed by default, EQUIVALENCE_STAGE=routed for the routed one
+EQUIVALENCE_STAGE ?= placed
+equivalence: $(BUILD)/$(EQUIVALENCE_STAGE).odb
+	$(PROVE) $(TOP) $(LANES) $(BUILD)/$(EQUIVALENCE_STAGE).v $(BUILD)/synth.files $(BUILD)/synth_stages \
+		$(BUILD)/equivalence
 
 # sign-off's early checks on the placed layout
 early: $(BUILD)/placed.odb

@@ -17,8 +17,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default cut arrays of the stacked vias break the kit's via spacing on V6 and above, so the
-# connections from M5 to M8 and from M8 to M9 take a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# connections from M5 to M8 and from M8 to M9 take a wider cut pitch. A stack as tall as the 1.6 um M8
+# strap leaves M6 pads over the deck's 0.64 um (M6.W.2), so it keeps to six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4 join the straps above them

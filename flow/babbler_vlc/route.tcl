@@ -22,6 +22,6 @@ check_supplies {VDD VSS}
 puts "route: [check_wiring] wiring faults"
 
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_stage routed
+write_stage routed $fill_cells
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_stage routed extracted

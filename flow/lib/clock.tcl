@@ -163,11 +163,6 @@ proc trim_taps {taps cell tolerance clock corner} {
     }
 }
 
-proc median_arrival {clock corner} {
-    set times [lsort -real [register_arrivals $clock $corner]]
-    lindex $times [expr {[llength $times] / 2}]
-}
-
 # the trunk: the net that the root buffer drives
 proc trunk_net {} {
     foreach inst [[ord::get_db_block] getInsts] {

@@ -39,9 +39,10 @@ proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-proc write_stage {name} {
+# database, DEF and netlist; cells without function, such as fillers, stay out of the netlist
+proc write_stage {name {physical {}}} {
     set dir $::env(STAGE_DIR)
     write_db $dir/$name.odb
     write_def $dir/$name.def
-    write_verilog $dir/$name.v
+    write_verilog -remove_cells $physical $dir/$name.v
 }
