@@ -90,9 +90,10 @@ Report excerpt::
 
 The DRC markers all sit on the supply grid. The M5-to-M8 via stacks under
 the 1.6 um M8 straps leave M6 pads taller than the rule allows, and some V7
-cuts lack their M7 enclosure on two opposite sides. The next grid keeps the
-stacks to six rows of cuts; both rows stand in ``signoff/pending`` until a
-run shows them clean.
+cuts lack their M7 enclosure on two opposite sides. Since commit 0bf72a3 the
+grid keeps the stacks to six rows of cuts (record *Clock tree to GDS*, section
+Supply grid stacks); both rows stand in ``signoff/pending`` until a whole run
+shows them clean, and the IR drop with fewer cuts is not measured yet.
 
 The same layout measured by the project's own checks (``make check-own``):
 insertion 237.9 to 302.6 ps and 64.8 ps of skew across every flop and SRAM
