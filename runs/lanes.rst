@@ -1,5 +1,5 @@
 Trial synthesis at four and six lanes
-====================================
+=====================================
 
 Both runs synthesize the RTL of commit fa36ea0+ with ``make trial``, which passes ``LANES`` as a top
 parameter. Synthesis targets the slow corner with LVT and RVT cells, keeps every register, and uses
