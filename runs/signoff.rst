@@ -92,8 +92,12 @@ The DRC markers all sit on the supply grid. The M5-to-M8 via stacks under
 the 1.6 um M8 straps leave M6 pads taller than the rule allows, and some V7
 cuts lack their M7 enclosure on two opposite sides. Since commit 0bf72a3 the
 grid keeps the stacks to six rows of cuts (record *Clock tree to GDS*, section
-Supply grid stacks); both rows stand in ``signoff/pending`` until a whole run
-shows them clean, and the IR drop with fewer cuts is not measured yet.
+Supply grid stacks). A sign-off run of the drc check alone on the layout built
+from that grid found no marker beyond the stock rules in the same 143 windows
+(``drc_violations`` 0, 59,824 stock markers), and its slack, clocks,
+electrical, routing, grid, macros and LVS checks pass, with +114.7 ps of setup
+slack at SS and +8.7 ps of hold at FF. The IR drop and power with fewer cuts,
+and the other checks, wait for the second whole run.
 
 The same layout measured by the project's own checks (``make check-own``):
 insertion 237.9 to 302.6 ps and 64.8 ps of skew across every flop and SRAM
