@@ -135,6 +135,17 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 13,826
      - 95,829
+   * - supply stacks of six rows, routed
+     - 2026-12-20
+     - 856456f+
+     - GDS
+     - +105.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 13,859
+     - 95,731
 
 Records
 -------

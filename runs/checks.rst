@@ -24,6 +24,13 @@ floorplan and scan targets. Each check was run once on a good input and once on 
    * - floorplan check: macros
      - a placement whose context row and slice buffers were rounded toward each other
      - exit 1: slice buffer 13.95 um from a context memory and 13.68 um from a bank
+   * - floorplan check: middle band
+     - placed DEF with slice buffer 3 raised to y = 120 um (die)
+     - exit 1: ``context and slice-buffer macros at 2 heights``, with the macro and keep-out faults
+       that the move causes
+   * - floorplan check: middle band
+     - placed DEF with slice buffer 3 moved 6.6 um east
+     - exit 1: ``slice-buffer row 116.59 um long``, and the macro off the grid
    * - constraints that match nothing
      - a layout log with a port that is not found
      - exit 1

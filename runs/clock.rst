@@ -137,5 +137,8 @@ The delay cells are free for hold repair, but with the LVT ones alone it chose b
 The taps are balanced by the medians of their registers, not by their own arrival: the south tap's
 output comes 27 ps after the others' and its smaller tree makes that up.
 
-Not checked here: the skew on extracted wires (the sign-off run's ``clocks`` check reads it), and a tree
-balanced at the fast corner, where the spread is smaller.
+On the extracted routed layout (``route.rst``) the registers and SRAMs lie between 238.4 and 303.7 ps,
+65.3 ps apart, and the 454 port registers within 8.1 ps of the registers' mean; sign-off's ``clocks``
+check passes with 52.6 ps of skew between registers joined by a path and 26.3 ps at the port
+registers, 4 ps inside its 30 ps. Not tried: a tree balanced at the fast corner, where the spread is
+smaller.

@@ -79,9 +79,8 @@ Signals use M2 to M7, the clock tree M4 to M7 and its trunk M6 and M7; M1 is lef
 and M8 and M9 carry the supply mesh alone. Capacity is cut by 25% on every layer. The router reports
 11 gcell edges over that reduced capacity, all with free tracks, and no overflow; they lie at the
 slice-buffer row's north-west corner (x 196 to 202 um, y 121 to 124 um), in lane 0's channel near the
-north edge (x 51 to 56 um, y 184 to 186 um) and at a few single places::
-
-    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+north edge (x 51 to 56 um, y 184 to 186 um) and at a few single places (the router's line is in
+``tools/README.rst``).
 
 The stage stops before the detailed route if the global route overflows or the setup slack is under
 -20 ps.
@@ -98,80 +97,97 @@ every row, and the wiring check finds no fault. The netlist leaves the fillers o
 buffers in 15 levels, with at most 97 loads on a net, built by the repair at placement; sign-off's
 electrical check finds no slew, load or fanout over its limit on it.
 
-Per layer, from sign-off: M2 133,178 um, M3 201,894, M4 196,007, M5 131,121, M6 176,472, M7 56,673;
-895,345 um in all and 1,055,947 vias; none on M1, M8 or M9.
-
 Sign-off on the routed DEF
 --------------------------
 
-``signoff run ... --only slack,electrical,clocks,placement,routing,antenna,grid,macros`` on the routed
-DEF passed every check it ran (antenna not applicable), in 51 minutes on a shared machine:
+``signoff run ... --only slack,electrical,clocks,placement,routing,grid,macros,lvs`` on the routed DEF
+and GDS passed every check it ran, in 52 minutes on a shared machine. The same run without ``lvs``, on
+the layout before the change of the grid below, passed too:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - last run
+     - before the grid change
    * - setup slack, SS / TT / FF
-     - +53.5 / +236.1 / +294.4 ps (shift mode +323.7 ps at SS)
+     - +114.7 / +250.4 / +305.3 ps
+     - +53.5 / +236.1 / +294.4 ps
+   * - setup slack in shift mode, SS
+     - +338.7 ps
+     - +323.7 ps
    * - hold slack, SS / TT / FF
+     - +32.8 / +17.5 / +8.7 ps
      - +32.9 / +17.7 / +8.9 ps
    * - clock latency (mean, SS), skew, slew at the registers
+     - 257.9 ps, 52.6 ps, 26.1 ps
      - 257.7 ps, 51.6 ps, 26.0 ps
-   * - port registers against the mean arrival
-     - 24.6 ps (limit 30)
+   * - port registers against the mean arrival (limit 30)
+     - 26.3 ps
+     - 24.6 ps
    * - router violations
      - 0
+     - 0
+   * - wire, vias
+     - 894,587 um, 1,064,470
+     - 895,345 um, 1,055,947
    * - utilisation
+     - 57.1%
      - 57.0%
 
-The worst setup path at SS runs inside lane 4, ``element_first`` to ``u_pack.queue_count[2]``; the worst
-hold path at FF runs from ``cfg_wdata[23]`` into ``u_regs.height_mbs[7]``.
+Per layer in the last run: M2 132,336 um, M3 198,622, M4 190,549, M5 129,190, M6 183,113, M7 60,777;
+none on M1, M8 or M9. LVS traced the GDS's metal and vias to every pin, the SRAMs as black boxes.
+
+The worst setup path at SS runs in the NAL writer, ``mark_ep[0]`` to ``expand_count[3]``; the worst hold
+path at FF runs from ``cfg_wdata[23]`` into ``u_regs.height_mbs[7]``. The port registers' 26.3 ps lies
+within 4 ps of the limit.
 
 The project's own clock check (``make check-clocks``) on the extracted routed layout: ``clk`` insertion
-237.9 to 302.6 ps with the SRAMs, skew 64.8 ps (limit 80), the 454 port registers within 7.1 ps of the
-mean; ``sys_clk`` 79.6 to 86.2 ps. It passes.
+238.4 to 303.7 ps with the SRAMs, skew 65.3 ps (limit 80), the 454 port registers within 8.1 ps of the
+mean; ``sys_clk`` 79.5 to 86.2 ps. It passes (the sign-off figures above take the registers alone and
+measure skew between registers joined by a path).
 
 Equivalence
 -----------
 
 The routed netlist (clock tree, repairs and hold buffers in, fillers out) is equal to the RTL: ``make
 equivalence EQUIVALENCE_STAGE=routed``, 44 s, exit 0, with ``scan_en`` held at 0 and the 21 SRAMs
-compared at their pins.
+compared at their pins, on both routed layouts.
 
 Supply grid stacks
 ------------------
 
-The kit's DRC deck, run by sign-off on the first routed GDS (45 of its 143 windows before it was
-stopped), marked the stacked vias from the M5 straps to the M8 mesh: each stack was as tall as the
-1.6 um M8 strap, which left M6 pads 1.54 um tall against the deck's 0.64 um (M6.W.2, 109 markers) and
-V7 cuts at the strap's edge without their M7 enclosure (V7.M7.EN.1, 30). The stacks now keep to six
-rows of cuts (``stack_rows``, ``-max_rows`` in ``pdn.tcl``), whose M6 pads are 0.44 um tall. The deck,
-run on clips of the new GDS at three of the marked places, finds neither rule there any more. The M8
-and M9 mesh, the M5 straps and their pitch are unchanged; the IR drop with fewer cuts in each stack is
-not checked yet.
-
-The same windows held markers of other rules that stock blocks do not break, all few and small: M4.W.5
-(66, M4 stubs 40 nm long in the lane channels), GCUT.AUX.1 (63, at the left edge of scan flops, not
-seen with the same cells side by side in a test layout), V1.M2.EN.2 (11), M2.A.1 (10), M3.A.1 (5),
-M5.W.5 (4), M3.W.1 (3), M2.S.2 (1) and M2.S.6 (1). Their causes are not found yet.
+A whole sign-off run on the first routed GDS judged 311 markers of the kit's DRC deck, in two rules,
+all at the stacked vias from the M5 straps to the M8 mesh: each stack was as tall as the 1.6 um M8
+strap, which left M6 pads 1.54 um tall against the deck's 0.64 um (M6.W.2, 268 markers) and V7 cuts at
+the strap's edge without their M7 enclosure (V7.M7.EN.1, 43). The stacks now keep to six rows of cuts
+(``stack_rows``, ``-max_rows`` in ``pdn.tcl``), whose M6 pads are 0.44 um tall. The deck, run on clips
+of the new GDS at three of the marked places, finds neither rule there any more, and sign-off's
+``drc`` on the new GDS judges no marker (``drc_violations`` 0) in its 143 of the die's 714 windows, in
+44 minutes; 59,824 markers lie in 13 rules that stock blocks break too (most at the supply grid's via
+arrays, V4.M5.AUX.2, V5.M6.AUX.2 and V2.M3.AUX.2). The M8 and M9 mesh, the M5 straps and their pitch
+are unchanged; the IR drop with fewer cuts in each stack is not checked yet.
 
 GDS
 ---
 
 KLayout streams the routed DEF with the platform's layer map and LEFs and puts in the cells' own
-layouts from the kit's LVT and RVT GDS files: 183 MB, top cell ``babbler_vlc``. The three SRAM masters
+layouts from the kit's LVT and RVT GDS files: 184 MB, top cell ``babbler_vlc``. The three SRAM masters
 have no layout in the kit and stay as their LEF abstracts.
 
 Times
 -----
 
-From a clean build directory, ``make gds`` with 6 threads took 5 min 22 s: synthesis 24 s, floorplan
-5 s, placement 32 s, clock tree and repair 62 s, global route and repair 26 s, detailed route, fillers
-and extraction 40 s, GDS 111 s, picture 16 s. A second clean build gave the same figures.
+From a clean build directory, before the grid change, ``make gds`` with 6 threads took 5 min 22 s:
+synthesis 24 s, floorplan 5 s, placement 32 s, clock tree and repair 62 s, global route and repair
+26 s, detailed route, fillers and extraction 40 s, GDS 111 s, picture 16 s. A second clean build
+gave the same figures. After the grid change the stages from the floorplan on took 5 min 3 s, and a
+fresh clone of commit d33ca66 built the GDS with ``make gds`` alone in 4 min 56 s, to the same
+figures.
 
 Not checked
 -----------
 
-The kit's DRC deck and LVS on the GDS, power and IR drop, and the scan chains on the routed netlist. Sign-off's ``sdc``, ``constrained``, ``exceptions`` and
-``parasitics`` checks were not in this run.
+The DRC deck on the 571 windows that sign-off did not draw, power and IR drop, and the scan chains on
+the routed netlist. Sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``parasitics`` checks were
+not in these runs.
