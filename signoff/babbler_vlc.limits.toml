@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; the ceiling is twice that
+# planned size about 50,000 cells at four lanes, about 83,000 at the six that the throughput needs
 cells = 100000
 
 [timing]
@@ -70,3 +70,15 @@ macro_mw = { fakeram7_64x256 = 5.0, fakeram_256x64 = 3.0, fakeram7_128x64 = 2.0 
 [[goal]]
 figure = "bench_mb_window_cycles"
 max = 32000
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1, long side east-west, rounded up to whole
+# rows (core 328.32 x 205.20 um in a 2.16 um margin, die 332.64 x 209.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 69700
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.58
+max = 1.62
