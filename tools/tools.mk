@@ -26,6 +26,13 @@ FAST_LIBS := $(foreach vt,L R,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
+# typical corner, for the block's timing views only
+TT_LIBS := $(foreach vt,L R,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz)
 MACRO_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -39,6 +46,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*
 export PLATFORM_DIR LIB_DIR THREADS
 export SLOW_LIBS_LIST := $(SLOW_LIBS)
 export FAST_LIBS_LIST := $(FAST_LIBS)
+export TT_LIBS_LIST := $(TT_LIBS)
 export MACRO_LIBS_LIST := $(MACRO_LIBS)
 export LEF_LIST := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 export DONT_USE_LIST := $(DONT_USE)
