@@ -128,17 +128,163 @@ Arrivals from a global route of each trial (4 s), or from the placement where ma
 What misses the plan
 --------------------
 
-The SRAM clock pins come 13 to 29 ps before the registers' median, not about 50 ps. A branch from the
-trunk gave the 50 ps but spread the SRAMs over 33 ps and broke the 80 ps limit, so the 50 ps hold of
-the SRAM inputs at FF is met with hold buffers instead: 2.4% of the cell area, against the 10% limit.
-The delay cells are free for hold repair, but with the LVT ones alone it chose buffers (see
-``tools/README.rst``).
+The SRAM clock pins come 13 to 29 ps before the registers' median, not about 50 ps. A branch off the
+trunk gave the 50 ps, but it spread the SRAMs over 33 ps and put 106 ps between the first and the last
+sink, over the 80 ps limit (see the trials above). The 50 ps hold of the SRAM inputs at FF is therefore
+met by hold buffers. The delay cells are free for hold repair, but with the LVT ones alone it chose
+buffers (*Tools*, section Notes).
+
+The routed layout keeps the same lead. In a timing session on the routed database of 3bb6696 (both
+corners, constraints ``func``, wires extracted with the platform's ``rcx_patterns.rules``, the late
+derate of the constraints included) the SRAM clock pins arrive 14.7 to 28.8 ps before the registers'
+median at SS and 4.7 to 17.7 ps before it at FF.
+
+Hold at the SRAM inputs is taken from sign-off's timing tables of the run ``signoff run
+signoff/babbler_vlc.toml --only slack,electrical,clocks,placement,routing,grid,macros,lvs`` on the
+layout of 0bf72a3, which the rebuild of 3bb6696 reproduces (95,731 cells, 1,064,470 vias, 894,587 um
+of wire). The hold buffers were counted in the routed database of 3bb6696: a buffer counts for the
+SRAMs when its fan-out reaches an SRAM input through buffers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst hold slack at an SRAM input, FF (estimate)
+     - +9.9 ps, ``g_lane[3].g_set[0].u_bank`` at ``wd_in[8]``
+   * - worst by pin, FF (estimate)
+     - ``wd_in`` +9.9, ``addr_in`` +12.2, ``we_in`` +20.7, ``ce_in`` +21.0 ps
+   * - worst at SS and TT (estimate)
+     - +78.0 and +35.2 ps
+   * - timed SRAM inputs
+     - 3,758 (74 more are tied off)
+   * - first whole sign-off, 9376bc1, FF (estimate)
+     - +12.0 ps at ``g_ctx[2].u_ctx_mem`` ``wd_in[5]``
+   * - hold buffers whose fan-out reaches an SRAM input
+     - 976 (806 ``BUFx2``, 170 ``BUFx4``), 76.1 um2; 457 of them drive an SRAM pin directly
+   * - hold buffers in all
+     - 3,883, 326.5 um2 (2.4% of the cell area, limit 10%)
+
+The SRAM figures are estimates. The 50 ps hold is the typical view's own value at every corner, and
+the constraints leave it as it is, since the 1.10 check derate applies to setup. Our own timing
+session gives +11.3 ps at the same ``wd_in[8]``. On that path the launching register hangs on an early
+leaf of the south tap, 12 ps ahead of the SRAM's clock at FF, so the lead does not help there.
 
 The taps are balanced by the medians of their registers, not by their own arrival: the south tap's
 output comes 27 ps after the others' and its smaller tree makes that up.
 
-On the extracted routed layout (``route.rst``) the registers and SRAMs lie between 238.4 and 303.7 ps,
-65.3 ps apart, and the 454 port registers within 8.1 ps of the registers' mean; sign-off's ``clocks``
-check passes with 52.6 ps of skew between registers joined by a path and 26.3 ps at the port
-registers, 4 ps inside its 30 ps. Not tried: a tree balanced at the fast corner, where the spread is
-smaller.
+On the extracted routed layout (*Clock tree to GDS*) the registers and SRAMs lie between 238.4 and
+303.7 ps, 65.3 ps apart, and the 454 port registers within 8.1 ps of the registers' mean. Sign-off's
+``clocks`` check passes with 52.6 ps of skew between registers joined by a path and 26.3 ps at its
+486 port registers, 24.8 ps inside its limit of 51.05 ps (next section). Not tried: a tree balanced at
+the fast corner, where the spread is smaller.
+
+Port registers against the mean arrival
+---------------------------------------
+
+Sign-off's ``clocks`` check holds the port registers of each clock within 5% of the clock's period of
+the mean arrival at its registers. That is 51.05 ps for ``clk`` in ``func`` at every corner, 250 ps
+for ``sys_clk``, and 500 ps for both in ``shift``. Its port registers of ``clk`` are the 486 registers
+on paths from or to a port that is timed against the mean arrival: the 454 at the ``q_`` and
+``m_axis_`` ports, and the first and last flop of each of the 16 core scan chains, since
+``scan_in[15:0]`` and ``scan_out[15:0]`` are timed the same way in ``func``. The figures below come
+from the check items ``port_skew/func/<corner>/clk`` of the two saved runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - 0bf72a3, ``--only`` run
+     - margin to 51.05 ps
+     - 9376bc1, whole run
+     - margin
+   * - SS
+     - 26.3 ps
+     - 24.8 ps
+     - 24.6 ps
+     - 26.4 ps
+   * - TT
+     - 17.9 ps
+     - 33.1 ps
+     - 17.3 ps
+     - 33.7 ps
+   * - FF
+     - 13.5 ps
+     - 37.6 ps
+     - 13.1 ps
+     - 37.9 ps
+
+In ``shift`` the same arrivals stand against 500 ps. The specification's own limit of 30 ps covers the
+``q_`` and ``m_axis_`` registers alone, and ``make check-clocks`` holds them to it.
+
+The spread is set by scan chain ends in the lanes' capture stages, behind the lane clock gates. The
+extreme registers at SS, from sign-off's arrivals on 0bf72a3 (mean 257.9 ps over the 16,178
+registers of ``clk``), with the tap and clock gate that their clock passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - port
+     - edge
+     - tap
+     - clock gate
+     - against the mean
+   * - ``g_lane[5].u_lane.capture1[109]``
+     - ``scan_out[0]``
+     - south, scan pins
+     - ``clk_tap_east``
+     - lane 5, ``u_capture_gate1``
+     - +26.3 ps
+   * - ``g_lane[5].u_lane.capture1[94]``
+     - ``scan_in[1]``
+     - south, scan pins
+     - ``clk_tap_east``
+     - lane 5, ``u_capture_gate1``
+     - +26.2 ps
+   * - ``g_lane[3].u_lane.capture0[140]``
+     - ``scan_in[0]``
+     - south, scan pins
+     - ``clk_tap_south``
+     - lane 3, ``u_capture_gate0``
+     - +24.0 ps
+   * - ``g_lane[0].u_lane.capture1[167]``
+     - ``scan_out[14]``
+     - south, scan pins
+     - ``clk_tap_north``
+     - lane 0, ``u_capture_gate1``
+     - -19.0 ps
+   * - ``u_mb_control.q_redo_slice_mb[8]``
+     - ``q_redo_slice_mb[8]``
+     - west, quantizer
+     - ``clk_tap_south``
+     - none
+     - +4.9 ps
+   * - ``u_ingress.edge_data[199]``
+     - ``q_data[199]``
+     - west, quantizer
+     - ``clk_tap_north``
+     - none
+     - -7.1 ps
+   * - ``u_nal_writer.m_axis_tdata[12]``
+     - ``m_axis_tdata[12]``
+     - east, stream
+     - ``clk_tap_east``
+     - none
+     - -3.5 ps
+   * - ``u_nal_writer.skid_dest[0]``
+     - ``m_axis_tready``
+     - east, stream
+     - ``clk_tap_east``
+     - none
+     - -5.2 ps
+
+None of the 454 registers at the ``q_`` and ``m_axis_`` ports is behind a clock gate. The west
+quantizer registers hang on the north tap (236 registers, -7.1 to -3.0 ps) and on the south tap (61,
++1.7 to +4.9 ps), the east stream registers on the east tap (156, -5.2 to -3.5 ps), and the reset
+synchronizer's second stage, which feeds ``q_ready``, ``q_redo_valid`` and ``m_axis_tvalid``, on the
+south tap (+3.7 ps). Of the 32 scan chain ends, the seven in capture stages lie from -19.0 to +26.3 ps
+and the other 25 within 6.1 ps. A gate hangs on its nearest tap, and its own tree is balanced within
+itself only, so its registers can land up to 26 ps from the mean. The taps and gates were read from
+the routed database of 3bb6696, the arrivals from the sign-off run on 0bf72a3. The flow is unchanged:
+where the stitching ends the chains decides this figure, not the stream ports.
