@@ -174,9 +174,15 @@ Memories
      - 16.72 x 42.00
      - 1,024 words of 64 bits, circular, word w in macro w mod 4
 
-All three masters have their pins on the left edge on M4 and a single
-typical timing view with 218 ps of read access. Sign-off derates that view
-by 10%, so a read counts as 240 ps.
+All three masters have their pins on the left edge on M4. The kit gives
+them as abstracts only: a LEF view with pins and obstructions, and one
+typical Liberty view (0.7 V, 25 C) with 218 ps of read access and 50 ps of
+setup and hold at the inputs. The constraints take that view's delays at
+0.90 early and 1.10 late and its setup checks at 1.10, so a read counts as
+240 ps; the hold checks keep the 50 ps. Every figure that rests on these
+views is an estimate and is marked as such: the slack of paths into and out
+of the SRAMs, their power, the IR drop, and the SRAMs in the GDS, which
+hold only the abstract's pins and obstructions.
 
 A slice is at most 3,500 bytes (438 words) and a rewound macroblock at
 most 3,200 bits (50 words), so a slice being written, its rewound
@@ -198,7 +204,7 @@ its byte count) must lie within 30 ps of each other in the clock tree.
 
    * - path
      - treatment
-   * - bank read into a lane (240 ps, 256 bits)
+   * - bank read into a lane (240 ps estimated, 256 bits)
      - capture registers placed at the bank's pins; the set is selected
        after the capture
    * - suffixLength loop
@@ -210,9 +216,9 @@ its byte count) must lie within 30 ps of each other in the clock tree.
        sum and lands at most 4 cycles after the last codeword
    * - slice-buffer write address to four macros
      - one address register per macro, placed at its pins
-   * - macro input hold at FF (50 ps)
-     - macro clock pins hung on the register tree about 50 ps early,
-       inside the skew limit; HB delay cells allowed for hold repair
+   * - SRAM input hold at FF (50 ps, estimated)
+     - SRAM clock pins hung on the register tree 13 to 29 ps early,
+       inside the skew limit; the rest repaired with hold buffers
 
 Port budgets count from the mean clock arrival at the block's registers:
 410 ps of input delay and 510 ps of output delay on every ``q_`` and
@@ -272,12 +278,27 @@ Every flop and every macro clock pin sees at most 350 ps of insertion
 delay at SS, within 80 ps of each other, so that the block matches the
 trees of the encoder core and the packet DMA, which share the clock spine.
 The registers on ``q_`` and ``m_axis_`` ports lie within 30 ps of the
-mean.
+mean. The measured insertion delay is given in *BABBLER-VLC integration
+notes*, section Clocks.
 
-The macro clock pins are hung on the register tree about 50 ps early, so
-that one HB1xp67 delay cell covers the 50 ps hold of a macro input at FF.
-About 2,800 macro inputs then take about 160 um2 of delay cells, near 2%
-of the cell area against the 10% limit on hold buffers.
+The SRAM clock pins are hung on the register tree ahead of the registers.
+The plan was about 50 ps, so that one delay cell would cover the 50 ps hold
+of an SRAM input at FF. The tree gives 13 to 29 ps before the registers'
+median at SS (run record *Clock tree*, section What misses the plan). A
+branch off the trunk gave the 50 ps, but it spread the SRAMs over 33 ps and
+put 106 ps between the first and the last clock pin, over the 80 ps limit,
+so each region's SRAMs branch off their tap and hold repair covers the rest
+with buffers.
+
+The hold margin at the SRAM inputs comes from the run ``signoff run
+signoff/babbler_vlc.toml --only
+slack,electrical,clocks,placement,routing,grid,macros,lvs`` on the layout
+of 0bf72a3. Its worst hold slack at an SRAM data, address or enable input
+at FF is +9.9 ps (estimate), at ``wd_in[8]`` of bank set 0 of lane 3. The
+3,758 timed SRAM inputs have 976 hold buffers in their fan-in (806
+``BUFx2``, 170 ``BUFx4``, 76.1 um2), counted in the routed database of
+3bb6696, which has the same layout. The block has 3,883 hold buffers in all,
+326.5 um2 or 2.4% of the cell area against the 10% limit.
 
 ``sys_clk`` drives only the register port and its side of the crossings,
 so it gets a small tree of its own.
@@ -288,10 +309,21 @@ Power
 Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps over the
 macros to reach their M4 pins, and an M8 and M9 mesh over the whole block,
 with the block's supply pins on M9. Static IR drop is at most 3% per rail
-at SS, with the macros at 5 mW (fakeram7_64x256), 3 mW (fakeram_256x64)
-and 2 mW (fakeram7_128x64), 85 mW of macros in all. When the block sits in
-a chip, the chip's own drop adds to it, so that share of the 3% is the
-chip's to give.
+at SS.
+
+Each SRAM is given a power of its own for that check: 5 mW for
+fakeram7_64x256, 3 mW for fakeram_256x64 and 2 mW for fakeram7_128x64. For
+the 12 banks, the 7 context and slice-buffer memories and the 2 header
+memories that is 12 x 5 + 7 x 3 + 2 x 2 = 85 mW. Sign-off adds it to what
+the typical SRAM view gives at the workload's activity, 2.77 mW a memory
+(the clock pin's internal energy at 979.2 MHz and 0.13 mW of leakage), or
+58.1 mW for the 21. The first whole sign-off (``signoff run
+signoff/babbler_vlc.toml -j 4`` on 9376bc1) therefore counted 143.1 mW in
+the SRAMs and 164.0 mW for the block, and its IR check drew the same
+164.0 mW: 2.08% on VDD and 1.87% on VSS (estimates, run record *Power and
+IR drop*). When the block sits in a chip, the chip's own drop adds to it,
+so that share of the 3% is the chip's to give (*BABBLER-VLC integration
+notes*, section Power).
 
 Test
 ----
