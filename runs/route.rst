@@ -10,7 +10,9 @@ Stages
 
 Setup is the worst over the slow and fast corners, mode ``func``; hold is the worst over both corners,
 nearly always the fast one. Wires are estimated from the placement up to the clock tree, from the
-global routes at the global route, and extracted after the detailed route.
+global routes at the global route, and extracted after the detailed route. Slack on paths into and
+out of the SRAMs is an estimate at every stage: it rests on their one typical Liberty view, which the
+constraints take at 0.90 early and 1.10 late on delays and at 1.10 on setup checks.
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +112,13 @@ the layout before the change of the grid below, passed too:
    * - figure
      - last run
      - before the grid change
-   * - setup slack, SS / TT / FF
+   * - setup slack, SS / TT / FF (estimates on SRAM paths)
      - +114.7 / +250.4 / +305.3 ps
      - +53.5 / +236.1 / +294.4 ps
-   * - setup slack in shift mode, SS
+   * - setup slack in shift mode, SS (estimate on SRAM paths)
      - +338.7 ps
      - +323.7 ps
-   * - hold slack, SS / TT / FF
+   * - hold slack, SS / TT / FF (estimates on SRAM paths)
      - +32.8 / +17.5 / +8.7 ps
      - +32.9 / +17.7 / +8.9 ps
    * - clock latency (mean, SS), skew, slew at the registers
@@ -173,7 +175,8 @@ GDS
 
 KLayout streams the routed DEF with the platform's layer map and LEFs and puts in the cells' own
 layouts from the kit's LVT and RVT GDS files: 184 MB, top cell ``babbler_vlc``. The three SRAM masters
-have no layout in the kit and stay as their LEF abstracts.
+have no layout in the kit and stay as their LEF abstracts, so the SRAMs in the GDS are an estimate:
+their pins and obstructions only.
 
 Times
 -----

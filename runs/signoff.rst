@@ -30,7 +30,8 @@ Results
      - two handshakes, their qualified data and both reset pins
    * - slack, corners, parasitics
      - pass
-     - setup and hold in ``func`` and ``shift``, SS and FF, extracted
+     - setup and hold in ``func`` and ``shift``, SS and FF, extracted;
+       estimates on paths into and out of the SRAMs
    * - clocks, electrical
      - pass
      -
@@ -39,13 +40,13 @@ Results
      -
    * - power, ir
      - pass
-     - static drop 2.08% on VDD, 1.87% on VSS (limit 3%)
+     - static drop 2.08% on VDD, 1.87% on VSS (limit 3%), estimates
    * - routing
      - pass
      - no marker, open or short; signals on M1 to M7
    * - lvs
      - pass
-     -
+     - the SRAMs as black boxes
    * - antenna
      - not applicable
      - the kit has no antenna rules
@@ -69,8 +70,18 @@ Results
 
 Figures: setup slack +53.5 ps (SS, ``func``), hold slack +8.9 ps (FF),
 clock latency 257.7 ps and skew 51.6 ps at SS, power 164.0 mW of which 143.1
-mW in the macros, IR drop 2.08% (13.1 mV), 95,829 placed cells, 13,826 um2 of
-cells, utilization 57.0% after routing, die 332.64 x 209.52 um.
+mW in the macros (estimates), IR drop 2.08% (13.1 mV, estimate), 95,829
+placed cells, 13,826 um2 of cells, utilization 57.0% after routing, die
+332.64 x 209.52 um.
+
+The SRAMs have abstract views only: a LEF with pins and obstructions, and
+one typical Liberty view that the constraints derate (0.90 early and 1.10
+late on delays, 1.10 on setup checks). Every figure that rests on them is
+an estimate: the slack of paths into and out of the SRAMs (worst hold at an
+SRAM input +12.0 ps at FF, not the worst path of the run), the SRAM power
+and the total that contains it, the IR drop, and the SRAMs in the GDS,
+which DRC and LVS see as pins and obstructions. How the 143.1 mW arise is
+given in record *Power and IR drop*.
 
 Report excerpt::
 
@@ -96,7 +107,8 @@ Supply grid stacks). A sign-off run of the drc check alone on the layout built
 from that grid found no marker beyond the stock rules in the same 143 windows
 (``drc_violations`` 0, 59,824 stock markers), and its slack, clocks,
 electrical, routing, grid, macros and LVS checks pass, with +114.7 ps of setup
-slack at SS and +8.7 ps of hold at FF. The IR drop and power with fewer cuts,
+slack at SS and +8.7 ps of hold at FF (estimates on the SRAM paths, whose
+worst hold at FF is +9.9 ps). The IR drop and power with fewer cuts,
 and the other checks, wait for the second whole run.
 
 The same layout measured by the project's own checks (``make check-own``):
