@@ -9,7 +9,7 @@ RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETUP := flow/$(TOP)/setup.tcl
 
-.PHONY: all synth floorplan place cts groute route gds picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route eco gds picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,17 +104,31 @@ $(BUILD)/routed.odb: $(BUILD)/routed.stamp | $(BUILD)/groute.odb
 
 route: $(BUILD)/routed.odb
 
-# GDS: the routed DEF with the cells' own layouts, merged by KLayout with the platform's layer map
-$(BUILD)/$(TOP).gds: $(BUILD)/routed.stamp flow/lib/gds.py | $(BUILD)/routed.odb
-	$(MERGE_GDS) flow/lib/gds.py $(BUILD)/routed.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ $(CELL_GDS) > $(BUILD)/gds.log 2>&1 \
+# ECO on the routed database, on extracted wires at both corners: a pass for func, then one for shift.
+# A pass that finds nothing to repair copies its input unchanged.
+ECO_INPUTS := $(BUILD)/routed.stamp flow/lib/load.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl \
+	flow/lib/eco.tcl $(SETUP) flow/$(TOP)/eco.tcl $(CONSTRAINTS)
+$(BUILD)/final.stamp: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),)
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/routed.odb
+	STAGE_DIR=$(BUILD) ECO_MODE=func ECO_FROM=routed ECO_TO=eco_func $(PNR) flow/$(TOP)/eco.tcl \
+		> $(BUILD)/eco_func.log 2>&1 || { tail -30 $(BUILD)/eco_func.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/eco_func.log
+	STAGE_DIR=$(BUILD) ECO_MODE=shift ECO_FROM=eco_func ECO_TO=final $(PNR) flow/$(TOP)/eco.tcl \
+		> $(BUILD)/eco_shift.log 2>&1 || { tail -30 $(BUILD)/eco_shift.log; exit 1; }
+	$(CHECK_LOG) layout $(BUILD)/eco_shift.log
+	@cat $(BUILD)/eco_func.changes $(BUILD)/final.changes
+
+eco: $(BUILD)/final.odb
+
+# GDS: the final DEF with the cells' own layouts, merged by KLayout with the platform's layer map
+$(BUILD)/$(TOP).gds: $(BUILD)/final.stamp flow/lib/gds.py | $(BUILD)/final.odb
+	$(MERGE_GDS) flow/lib/gds.py $(BUILD)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ $(CELL_GDS) > $(BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -2 $(BUILD)/gds.log
 
-runs/$(TOP)_routed.png: $(BUILD)/routed.stamp | $(BUILD)/routed.odb
-	DEF=$(BUILD)/routed.def IMAGE=$@ WIRES=1 $(SNAPSHOT) flow/lib/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
-		|| { tail $(BUILD)/picture_routed.log; exit 1; }
-
-gds: $(BUILD)/$(TOP).gds runs/$(TOP)_routed.png
+gds: $(BUILD)/$(TOP).gds
 
 # placed layout picture
 runs/$(TOP)_placed.png: $(BUILD)/placed.stamp | $(BUILD)/placed.odb

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/babbler_vlc/synth.v"
-def = "build/babbler_vlc/routed.def"
+def = "build/babbler_vlc/final.def"
 gds = "build/babbler_vlc/babbler_vlc.gds"
 
 [[mode]]

@@ -1,0 +1,104 @@
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/lib/checks.tcl
+source flow/lib/clock.tcl
+source flow/lib/eco.tcl
+source flow/babbler_vlc/setup.tcl
+
+# One mode a session: the timer keeps a single set of constraints reliably, so the stage runs once for
+# func on the routed database and once for shift on what the first pass wrote.
+set mode $::env(ECO_MODE)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set dir $::env(STAGE_DIR)
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0.0}]
+
+read_corner_views
+read_db $dir/$from.odb
+set ::clock_tree_built 1
+read_timing $mode
+set_dont_use $::env(DONT_USE_LIST)
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_net_routing -layers $trunk_layers [[trunk_net] getName]
+
+# extracted parasitics of the layout at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $dir/$to.before.spef
+read_spef -corner slow $dir/$to.before.spef
+read_spef -corner fast $dir/$to.before.spef
+
+set before [timing_misses $hold_floor]
+set record [open $dir/$to.changes w]
+puts $record "mode $mode, from $from"
+puts $record "before: [format_misses $before]"
+
+if {![has_misses $before $hold_floor]} {
+    puts $record "nothing to repair; $to is $from unchanged"
+    close $record
+    foreach suffix {odb def v} {
+        file copy -force $dir/$from.$suffix $dir/$to.$suffix
+    }
+    file rename -force $dir/$to.before.spef $dir/$to.spef
+    puts "eco $mode: nothing to repair"
+    exit
+}
+
+# repair at the cause: limits first, then setup, then hold, with the cells' places held
+set cells_before [cell_snapshot]
+set nets_before [net_snapshot]
+remove_fillers
+global_route -start_incremental
+if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+    repair_design
+}
+if {[dict get $before setup]} {
+    repair_timing -setup
+}
+if {[dict get $before hold]} {
+    repair_timing -hold -hold_margin [expr {max($hold_margin, $hold_floor)}] -max_buffer_percent $hold_buffer_percent
+}
+
+# Only new and resized cells move: the others are locked while the legalizer runs.
+set locked [lock_unchanged $cells_before]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the wires of every net whose pins changed or moved are routed again
+set changed_nets [changed_nets $nets_before]
+foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $dir/$to.congestion.rpt
+detailed_route -output_drc $dir/$to.drc.rpt -droute_time_limit $route_time_limit
+check_antennas -report_file $dir/$to.antenna.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies {VDD VSS}
+set wiring [check_wiring]
+puts "eco $mode: $wiring wiring faults"
+
+write_stage $to $fill_cells
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $dir/$to.spef
+read_spef -corner slow $dir/$to.spef
+read_spef -corner fast $dir/$to.spef
+set after [timing_misses $hold_floor]
+
+write_cell_changes $record $cells_before
+puts $record "nets routed again: [llength $changed_nets]"
+puts $record "wiring faults: $wiring"
+puts $record "after: [format_misses $after]"
+close $record
+report_stage $to extracted
+puts "eco $mode: [exec cat $dir/$to.changes]"
+if {[has_misses $after $hold_floor]} {
+    error "eco $mode: misses left after repair: [format_misses $after]"
+}
