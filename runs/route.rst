@@ -124,7 +124,7 @@ the layout before the change of the grid below, passed too:
    * - clock latency (mean, SS), skew, slew at the registers
      - 257.9 ps, 52.6 ps, 26.1 ps
      - 257.7 ps, 51.6 ps, 26.0 ps
-   * - port registers against the mean arrival (limit 30)
+   * - port registers against the mean arrival (sign-off's limit 51.05)
      - 26.3 ps
      - 24.6 ps
    * - router violations
@@ -141,8 +141,10 @@ Per layer in the last run: M2 132,336 um, M3 198,622, M4 190,549, M5 129,190, M6
 none on M1, M8 or M9. LVS traced the GDS's metal and vias to every pin, the SRAMs as black boxes.
 
 The worst setup path at SS runs in the NAL writer, ``mark_ep[0]`` to ``expand_count[3]``; the worst hold
-path at FF runs from ``cfg_wdata[23]`` into ``u_regs.height_mbs[7]``. The port registers' 26.3 ps lies
-within 4 ps of the limit.
+path at FF runs from ``cfg_wdata[23]`` into ``u_regs.height_mbs[7]``. Sign-off's port registers
+include the scan chain ends, and their 26.3 ps stands against 5% of the period, 51.05 ps (run record
+*Clock tree*, section Port registers against the mean arrival); the ``q_`` and ``m_axis_`` registers alone lie within 7.1 ps of
+the mean.
 
 The project's own clock check (``make check-clocks``) on the extracted routed layout: ``clk`` insertion
 238.4 to 303.7 ps with the SRAMs, skew 65.3 ps (limit 80), the 454 port registers within 8.1 ps of the
