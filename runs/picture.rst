@@ -1,0 +1,158 @@
+Routed layout picture
+=====================
+
+The routed picture (``babbler_vlc_routed.png``) shows the whole die at 4 pixels per micron, 1355 x
+939 pixels with the legend below it. The SRAM macros are mid-grey blocks with a dark outline, and the
+standard cells are filled with the colour of their unit. Taps and fillers are not drawn, so the
+channels between the macro rows, the keep-outs around the macros and the empty parts of the rows show
+as white. The signal wires on M2 to M7 lie over the cells as a faint grey haze whose opacity follows
+the wire count of each pixel, up to 35% at 24 wires, so that wiring is seen without hiding the cells.
+The die outline is drawn solid and the core outline (the extent of the rows) dashed.
+
+Each pixel is blended from a grid four times finer in each direction, so a pixel that is only partly
+covered by cells is lighter than a full one.
+
+Units
+-----
+
+A cell takes its unit from its instance name where the name has one. Synthesis flattens the design
+and numbers most of the combinational cells (``_123456_``), and the repair buffers are named
+``rebuffer``, ``remap``, ``input``, ``output`` and ``load_slew``. These cells take the unit that most
+of their neighbours have, counted over the nets of at most 64 cells, and the vote is repeated until no
+cell changes. Only the ten units in the first rows of the table vote. A cell whose nets reach only
+ports, macros, clock buffers or hold buffers stays in ``other``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - legend
+     - instances
+     - colour (RGB)
+   * - lane 0 to lane 5
+     - ``g_lane[0]`` to ``g_lane[5]``
+     - 228,26,28 / 255,127,0 / 230,200,0 / 77,175,74 / 0,190,200 / 55,90,220
+   * - header
+     - ``u_header``
+     - 152,78,163
+   * - ingress
+     - ``u_ingress``
+     - 247,129,191
+   * - packer, slice header, NAL writer
+     - ``u_packer``, ``u_slice_header``, ``u_nal_writer``
+     - 150,95,40
+   * - control, CDC, reset sync
+     - ``u_mb_control``, ``u_regs``, ``u_cdc``, ``u_rst_sync``, ``u_sys_rst_sync``
+     - 20,110,100
+   * - clock tree
+     - ``clk_root*``, ``clk_tap*``, ``clk_trim*``, ``clk_macro*``, and the tree builder's
+       ``clkbuf*``, ``clkload*`` and ``clkinv*``
+     - 0,0,0
+   * - hold buffers
+     - ``hold*``
+     - 170,240,0
+   * - other
+     - the rest
+     - 210,200,160
+   * - SRAM macros
+     - class BLOCK in the LEF
+     - 150,150,150
+
+Run
+---
+
+The picture was made with ``make picture-routed PICTURE_DEF=build/babbler_vlc/routed.def`` at the
+commit that adds this record. The DEF is the routed layout written by the route stage on 2026-12-20
+(95,731 cells, the count its ``routed.summary`` gives). The build folder does not record which flow
+commit wrote it. By default the target reads ``$(BUILD)/final.def``, which did not exist yet. The run
+took 35 s and 1.2 GB. The script printed the split below, and the areas are the cells' LEF areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - by name
+     - by vote
+     - area (um2)
+   * - lane 0
+     - 9,050
+     - 1,417
+     - 7,633
+     - 1,319.6
+   * - lane 1
+     - 8,880
+     - 1,417
+     - 7,463
+     - 1,290.3
+   * - lane 2
+     - 8,825
+     - 1,417
+     - 7,408
+     - 1,293.9
+   * - lane 3
+     - 9,010
+     - 1,417
+     - 7,593
+     - 1,301.6
+   * - lane 4
+     - 8,639
+     - 1,417
+     - 7,222
+     - 1,271.6
+   * - lane 5
+     - 8,612
+     - 1,417
+     - 7,195
+     - 1,268.9
+   * - header
+     - 9,731
+     - 1,973
+     - 7,758
+     - 1,485.9
+   * - ingress
+     - 15,451
+     - 3,415
+     - 12,036
+     - 2,268.3
+   * - packer, slice header, NAL writer
+     - 8,148
+     - 1,741
+     - 6,407
+     - 1,254.6
+   * - control, CDC, reset sync
+     - 3,705
+     - 856
+     - 2,849
+     - 574.3
+   * - clock tree
+     - 922
+     - 922
+     - 0
+     - 150.7
+   * - hold buffers
+     - 3,883
+     - 3,883
+     - 0
+     - 326.5
+   * - other
+     - 875
+     - 0
+     - 0
+     - 52.6
+
+Of the 875 cells left in ``other``, 298 are numbered cells, 260 input buffers, 243 repair buffers and
+74 buffers beside the context and header SRAMs.
+
+Checks and limits
+-----------------
+
+The script stops with an error when the numbers of components or nets differ from those the DEF
+declares, when a master is missing from the LEFs, when a routing entry of the NETS section is neither
+a wire, a via nor a patch, and when the DEF is missing. Each was seen to fail once, on copies of the
+routed DEF with a declared count changed by one, one master renamed or one wire given an unknown
+keyword, and on a missing file.
+
+The vote was compared once with a picture drawn from the names alone: the named registers of every
+unit lie in the same regions that the vote colours. The vote is not otherwise checked against the
+hierarchy, which the flat netlist no longer has. Special nets (the power grid) and the wires on M1, M8
+and M9 are not drawn.
