@@ -56,7 +56,8 @@ if {[dict get $before setup]} {
     repair_timing -setup
 }
 if {[dict get $before hold]} {
-    repair_timing -hold -hold_margin [expr {max($hold_margin, $hold_floor)}] -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin [expr {max($hold_margin, $hold_floor)}] -hold_missed_only \
+        -max_buffer_percent $hold_buffer_percent
 }
 
 # Only new and resized cells move: the others are locked while the legalizer runs.
