@@ -169,6 +169,15 @@ Records
      - each stage's figures from the clock tree to the GDS, sign-off on the routed DEF, stage times
    * - ``checks.rst``
      - the flow's own checks, each seen to fail on a bad input
+   * - ``eco.rst``
+     - the ECO stage on the routed database, and its repair path on a trial floor
+   * - ``power.rst``
+     - power and static IR drop, and how sign-off counts the SRAMs
+   * - ``picture.rst``
+     - the routed picture by unit
+   * - ``signoff.rst``
+     - the whole sign-off runs, their failures and fixes
 
 ``babbler_vlc_placed.png`` is the placed layout of the last run in the table, without wires, and
-``babbler_vlc_routed.png`` the routed layout with the signal wires on M1 to M7.
+``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit, the SRAMs and the channels
+between them, and the signal wires of M2 to M7 as a faint overlay (``picture.rst``).
