@@ -20,8 +20,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
-# drive and load at the boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drive and load at the boundary; a mode file may name no driver (port_driver empty)
+if {![info exists port_driver]} {
+    set port_driver BUFx4_ASAP7_75t_R
+}
+if {$port_driver ne ""} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
