@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=sys_reset",
       "+test=regs",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=cut"
     ]
   },
   "spec": "doc/spec.rst",

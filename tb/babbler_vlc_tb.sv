@@ -526,6 +526,7 @@ module babbler_vlc_tb;
   int pause_index = -1;
   bit at_gate = 1'b0;
   bit raw_beat = 1'b0;
+  bit rewind_at_reset = 1'b0;
   bit raw_sent = 1'b0;
   bit raw_header[$];
   logic [255:0] raw_data[$];
@@ -839,13 +840,21 @@ module babbler_vlc_tb;
       resend_wait = 1'b0;
       resend_timed = 1'b0;
     end
+
+    // an encoder that drops its partial picture at a core reset starts it again
+    if (core_hold && rewind_at_reset) begin
+      send_mb = 0;
+      send_beat = 0;
+      send_version = -1;
+      offer_stale = 1'b0;
+    end
     if (resend_wait && cycle >= resend_cycle) resend_wait = 1'b0;
 
     gap_state = xorshift(gap_state);
     gap = (gap_state % 100) < in_gap_pct && rst_n && !core_hold;
     at_gate = quantizer_on && !all_sent() && send_mb == 0 && send_beat == 0
               && (gate_closed[send_index] || send_index == pause_index);
-    if (q_valid && !accepted) begin
+    if (q_valid && !accepted && !(rewind_at_reset && core_hold)) begin
     end else if (raw_beat && !raw_sent) begin
       q_valid <= 1'b1;
       q_header <= raw_header[0];
@@ -1851,14 +1860,136 @@ module babbler_vlc_tb;
 
   // an IDR picture's first record: I_NxN, QP 26, luma pattern 15, every Intra4x4PredMode DC
   function automatic logic [255:0] format_record();
+    return idr_record(0, 6'd15);
+  endfunction
+
+  // a record of an IDR picture: I_NxN, QP 26, every Intra4x4PredMode DC
+  function automatic logic [255:0] idr_record(input int mb, input logic [5:0] cbp);
     logic [255:0] data = '0;
-    data[35] = 1'b1;
+    data[15:0] = 16'(mb);
+    data[35] = mb == 0;
     data[41:36] = 6'd26;
-    data[47:42] = 6'd15;
+    data[47:42] = cbp;
     data[72] = 1'b1;
     data[191:128] = {16{4'd2}};
     return data;
   endfunction
+
+  // core resets that cut a macroblock between its blocks, or a snapshot load just after it began
+  localparam int CUTS = 16;
+  localparam int LOAD_TRIES = 4;
+  int cut_picture = 1;
+  int cut_loads = 0;
+  bit cut_confirmed = 1'b0;
+  bit cut_watching = 1'b0;
+
+  function automatic void plan_cut();
+    schedule.delete();
+    repeat (CUTS + LOAD_TRIES + 1) schedule.push_back(cut_picture);
+  endfunction
+
+  // the host writes APPLY during the first load it sees, then counts the loads that follow
+  task automatic watch_loads();
+    logic [31:0] data;
+    bit loading;
+    int polls = 0;
+    reg_lock();
+    do begin
+      access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
+      polls++;
+      if (polls > 20000) fail("cut: no load seen at the picture start");
+    end while (!data[1]);
+    cut_loads = 1;
+    access(1'b1, ADDR_APPLY, 32'd1, data, 1'b1);
+    access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
+    cut_confirmed = data[1];
+    loading = data[1];
+    repeat (100) begin
+      access(1'b0, ADDR_APPLY, 32'd0, data, 1'b1);
+      if (data[1] && !loading) cut_loads++;
+      loading = data[1];
+    end
+    cfg_req = 1'b0;
+    @(negedge sys_clk);
+    reg_unlock();
+    cut_watching = 1'b0;
+  endtask
+
+  task automatic run_cut();
+    int index;
+    longint headers;
+    if (mbs_of(cut_picture) < 2 || version_count[first_version_of[macroblock_key(cut_picture, 0)]] != 1)
+      fail($sformatf("cut: picture %0d needs a second macroblock and a first one without blocks", cut_picture));
+    if (nal_units[cut_picture] < 2 || pic_mtu[cut_picture] == 3500)
+      fail($sformatf("cut: picture %0d needs more than one NAL unit under an MTU below 3500", cut_picture));
+    configure();
+    quantizer_on = 1'b1;
+
+    // the second macroblock of an IDR picture, cut after each of its luma blocks; every block holds
+    // sixteen nonzero levels, and none of it may show in the picture sent after the reset
+    for (int k = 0; k < CUTS; k++) begin
+      quiet_at(k);
+      raw_header = '{1'b1, 1'b1};
+      raw_data = '{idr_record(0, 6'h00), idr_record(1, 6'h2F)};
+      for (int b = 0; b <= k; b++) begin
+        raw_header.push_back(1'b0);
+        raw_data.push_back({16{16'(b + 1)}});
+      end
+      raw_sent = 1'b0;
+      raw_beat = 1'b1;
+      while (!raw_sent) @(posedge clk);
+      raw_beat = 1'b0;
+      wait_clk(30);
+      core_reset_short(1);
+      resume();
+    end
+
+    // a core reset a few cycles after a picture start, while its load of a snapshot with MTU 3500 runs;
+    // an APPLY of the picture's own settings during that load must reach the picture as it is sent again
+    rewind_at_reset = 1'b1;
+    for (int j = 0; j < LOAD_TRIES; j++) begin
+      index = CUTS + j;
+      quiet_at(index);
+      reg_write(ADDR_MTU, 32'd3500);
+      reg_write(ADDR_PIC_SIZE, pic_size_of(cut_picture));
+      reg_write(ADDR_APPLY, 32'd1);
+      wait_apply_idle();
+      mtu_register = pic_mtu[cut_picture];
+      reg_write(ADDR_MTU, pic_mtu[cut_picture]);
+      gate_closed[index + 1] = 1'b1;
+      cut_watching = 1'b1;
+      fork
+        watch_loads();
+      join_none
+      headers = headers_taken;
+      pause_index = -1;
+      while (headers_taken == headers) @(posedge clk);
+
+      // The core enters reset 2 cycles after it asked for the snapshot (8 cycles after a record without
+      // blocks), and the restarted picture asks again 10 cycles later, before the first answer is back
+      // (14 to 16 cycles at 979.2 MHz). The delay rests on these latencies of the design.
+      wait_clk(5);
+      core_reset_short(1);
+      wait_core_resync();
+      while (cut_watching) @(posedge clk);
+      $display("note: load cut %0d: %0d loads, APPLY during the load %b", j, cut_loads, cut_confirmed);
+      if (!cut_confirmed) fail("cut: the load ended before the APPLY write");
+      if (cut_loads != 2) fail($sformatf("cut: %0d loads seen, the picture sent again after the reset must load once more", cut_loads));
+      gate_closed[index + 1] = 1'b0;
+    end
+    rewind_at_reset = 1'b0;
+
+    // counters from a quiet point on
+    index = schedule.size() - 1;
+    quiet_at(index);
+    configure(index);
+    read_counters();
+    for (int k = 0; k < 4; k++) count_base[k] = counts[k];
+    stale_base = stale_seen;
+    pause_index = -1;
+    wait_traffic_done();
+    expect_counters(index, schedule.size(), "after the cuts");
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1872,6 +2003,7 @@ module babbler_vlc_tb;
         case_name = "boundary";
         repeat_count = 3;
       end
+      "cut": case_name = "narrow";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1899,6 +2031,7 @@ module babbler_vlc_tb;
 
     repeat (repeat_count)
       for (int p = 0; p < pictures; p++) schedule.push_back(p);
+    if (test_name == "cut") plan_cut();
     case_loaded = 1'b1;
     schedule_base = new[schedule.size() + 1];
     schedule_base[0] = 0;
@@ -1915,6 +2048,7 @@ module babbler_vlc_tb;
       "core_reset": run_core_reset();
       "sys_reset": run_sys_reset();
       "regs": run_regs();
+      "cut": run_cut();
       default: run_traffic();
     endcase
     pass();
