@@ -76,8 +76,7 @@
       "+test=core_reset",
       "+test=sys_reset",
       "+test=regs",
-      "+test=boundary",
-      "+test=cut"
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1884,7 +1884,6 @@ module babbler_vlc_tb;
   bit cut_watching = 1'b0;
 
   function automatic void plan_cut();
-    schedule.delete();
     repeat (CUTS + LOAD_TRIES + 1) schedule.push_back(cut_picture);
   endfunction
 
@@ -1915,7 +1914,9 @@ module babbler_vlc_tb;
     cut_watching = 1'b0;
   endtask
 
-  task automatic run_cut();
+  // the case's pictures, then the cuts on further copies of one of them
+  task automatic run_narrow();
+    int first = pictures;
     int index;
     longint headers;
     if (mbs_of(cut_picture) < 2 || version_count[first_version_of[macroblock_key(cut_picture, 0)]] != 1)
@@ -1924,10 +1925,13 @@ module babbler_vlc_tb;
       fail($sformatf("cut: picture %0d needs more than one NAL unit under an MTU below 3500", cut_picture));
     configure();
     quantizer_on = 1'b1;
+    quiet_at(first);
+    for (int k = 0; k < 4; k++) count_base[k] = 0;
+    expect_counters(0, first, "before the cuts");
 
     // the second macroblock of an IDR picture, cut after each of its luma blocks; every block holds
     // sixteen nonzero levels, and none of it may show in the picture sent after the reset
-    for (int k = 0; k < CUTS; k++) begin
+    for (int k = first; k < first + CUTS; k++) begin
       quiet_at(k);
       raw_header = '{1'b1, 1'b1};
       raw_data = '{idr_record(0, 6'h00), idr_record(1, 6'h2F)};
@@ -1948,7 +1952,7 @@ module babbler_vlc_tb;
     // an APPLY of the picture's own settings during that load must reach the picture as it is sent again
     rewind_at_reset = 1'b1;
     for (int j = 0; j < LOAD_TRIES; j++) begin
-      index = CUTS + j;
+      index = first + CUTS + j;
       quiet_at(index);
       reg_write(ADDR_MTU, 32'd3500);
       reg_write(ADDR_PIC_SIZE, pic_size_of(cut_picture));
@@ -2003,7 +2007,6 @@ module babbler_vlc_tb;
         case_name = "boundary";
         repeat_count = 3;
       end
-      "cut": case_name = "narrow";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2031,7 +2034,7 @@ module babbler_vlc_tb;
 
     repeat (repeat_count)
       for (int p = 0; p < pictures; p++) schedule.push_back(p);
-    if (test_name == "cut") plan_cut();
+    if (test_name == "narrow") plan_cut();
     case_loaded = 1'b1;
     schedule_base = new[schedule.size() + 1];
     schedule_base[0] = 0;
@@ -2048,7 +2051,7 @@ module babbler_vlc_tb;
       "core_reset": run_core_reset();
       "sys_reset": run_sys_reset();
       "regs": run_regs();
-      "cut": run_cut();
+      "narrow": run_narrow();
       default: run_traffic();
     endcase
     pass();
