@@ -1,0 +1,360 @@
+Hand-off views
+==============
+
+The chip takes two copies of ``babbler_vlc``, and ``make views`` (``mk/views.mk``) writes what it needs
+from the final database of the flow. The run recorded here is ``make views THREADS=4`` at commit
+3a8221a, on a shared machine. It read ``build/babbler_vlc/final.odb`` and ``final.def``, which the ECO
+stage had written unchanged from the routed layout of 3bb6696 because it found nothing to repair. The
+run took 2 min 19 s from an empty build folder, and the read-back check passed. ``VIEWS_FROM`` names
+another database (``make views VIEWS_FROM=build/babbler_vlc/routed``), which was needed only before
+the ECO stage existed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - kept
+   * - LEF abstract
+     - ``views/babbler_vlc.lef``
+     - committed
+   * - Liberty model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
+     - ``views/babbler_vlc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - committed
+   * - pin order
+     - ``views/babbler_vlc_pins.rst``
+     - committed
+   * - scan chains
+     - ``views/babbler_vlc_chains.rst``
+     - committed
+   * - netlist without fillers
+     - ``build/views/babbler_vlc.v``
+     - built
+   * - SPEF of each corner
+     - ``build/views/babbler_vlc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - built
+   * - constraints by mode
+     - ``build/views/sdc/``: copies of ``func.sdc``, ``shift.sdc``, ``views.sdc`` and ``babbler_vlc.sdc``,
+       and the constraints of each model's session as the timer wrote them (``babbler_vlc_views_ss.sdc``
+       and so on)
+     - built
+
+Each committed file begins with a comment that names ``make views``. The GDS is the ECO stage's own
+``final.gds`` and is not copied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - copy of the final database and DEF, so that a stage writing them meanwhile cannot mix two layouts
+     - 4
+   * - layout session: netlist, raw abstract, M8 straps, extraction and SPEF
+     - 10
+   * - abstract finished by script, pin table
+     - 5
+   * - model at SS, TT, FF (one session each)
+     - 33, 34, 31
+   * - scan chain table
+     - 4
+   * - read-back check
+     - 16
+
+Abstract
+--------
+
+The router's own abstract (``write_abstract_lef -bloat_occupied_layers``) blocks every layer in use over
+the whole die, M8 and M9 included, and lists the threshold implant layers too. ``flow/views/abstract.py``
+keeps the whole-die obstructions on M1 to M7 and replaces the one on M8 by the 19 straps of the supply
+mesh there (1.6 um wide, both nets). M9 is left open outside the 30 straps that are the supply pins, so
+the chip can route over the block on M8 and M9 between the straps. The script drops the implant layers,
+adds ``ORIGIN``, ``SYMMETRY X Y`` and the row site ``asap7sc7p5t``, and fails if a signal net of the DEF
+has a wire on M8 or M9 (the flow routes signals on M2 to M7).
+
+The block is 332.64 by 209.52 um. Its 500 signal pins keep the layout's shapes: 298 on the west edge
+and 79 on the east edge on M4 (0.084 by 0.024 um), 123 on the south edge on M5 (0.024 by 0.084 um).
+``VDD`` and ``VSS`` have 15 straps each on M9.
+
+Timing models
+-------------
+
+Each model is written in a session that loads only its corner's Liberty (``SLOW_LIBS``, ``TT_LIBS`` or
+``FAST_LIBS`` of ``tools/tools.mk``) with the SRAMs' single typical view. With several corners loaded,
+the fast model would take the slow corner's delays. ASAP7 has one extraction rule file
+(``rcx_patterns.rules``, with a single model), so the layout session extracts once and the three SPEF
+files are that one extraction under three names. The constraints are mode ``func`` from
+``constraints/views.sdc``, which sets ``port_driver`` empty so that ``constraints/babbler_vlc.sdc``
+gives the ports no driving cell. The model would otherwise count the BUFx4 at the clock pins into every
+arc, and the chip times its own drivers. Modes ``func`` and ``shift`` keep their driver. Synthesis of
+the RTL with the changed file gave the same netlist as before, and ``signoff run signoff/babbler_vlc.toml
+--only sdc,slack`` at 97abee1 passed on the routed layout (sdc 23 of 23 items, slack 36 of 36, setup
++114.7 ps and hold +8.7 ps, in 40 min on a shared machine). Clocks are propagated through the
+built tree, and the port budgets count from the registers' mean arrival, as in sign-off.
+
+Each model has all 500 signal pins and 1,042 arc groups. The 316 inputs that reach registers have
+setup and hold arcs (``sys_rst_n`` to both clocks), and the 167 outputs have clock-to-output arcs,
+late and early. ``sys_rst_n`` also has combinational arcs to the 33 register port outputs. The 13
+unread register port inputs, ``scan_en`` and ``test_mode`` (held at 0 in ``func``) have none. The
+minimum period of ``clk`` reads 916.0, 646.2 and 508.0 ps at SS, TT and FF, and that of ``sys_clk``
+1,612.2, 1,081.5 and 788.7 ps.
+
+The block's own slack in the same sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +105.0
+     - +6.7
+   * - TT
+     - +224.3
+     - +0.7
+   * - FF
+     - +294.8
+     - -3.4
+
+The FF hold miss is ``scan_in[0]`` into the ``SI`` pin of ``g_lane[3].u_lane.capture0[140]``, whose
+budget starts at the pin with no driver in front. The flow's constraints put a BUFx4 there and read
++5.9 ps at FF. The model carries the requirement as the hold arc of ``scan_in[0]`` (145.0 ps after the
+``clk`` edge at FF), and the chip closes it with its own driver and wire.
+
+Insertion delay
+---------------
+
+Each model states the insertion delay of ``clk`` and ``sys_clk`` twice: as its minimum and maximum
+clock-tree path tables, and as the attributes ``insertion_delay_min`` and ``insertion_delay_max`` on the
+clock pin, which ``flow/views/liberty.py`` takes from those tables at a 0 ps input transition (rising
+edge). The model's clock-tree paths are without the constraints' 5% derates, and the chip applies its
+own. The block's late and early arrivals in the same session, derates included, are 1.05 and 0.95
+times the model's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - model min (ps)
+     - model max (ps)
+     - block early (ps)
+     - block late (ps)
+   * - ``clk``
+     - SS
+     - 211.3 (estimate)
+     - 283.4
+     - 200.7 (estimate)
+     - 297.6
+   * - ``clk``
+     - TT
+     - 167.0 (estimate)
+     - 218.9
+     - 158.7 (estimate)
+     - 229.8
+   * - ``clk``
+     - FF
+     - 142.3 (estimate)
+     - 185.8
+     - 135.2 (estimate)
+     - 195.1
+   * - ``sys_clk``
+     - SS
+     - 54.6
+     - 66.8
+     - 51.9
+     - 70.1
+   * - ``sys_clk``
+     - TT
+     - 40.7
+     - 50.0
+     - 38.7
+     - 52.5
+   * - ``sys_clk``
+     - FF
+     - 33.1
+     - 40.6
+     - 31.5
+     - 42.7
+
+At every corner the earliest ``clk`` sink is an SRAM clock pin, whose load comes from the SRAM's
+typical view, so the least ``clk`` figures are estimates. In separate sessions on the same SPEF, the
+16,178 flops alone started at 208.2, 163.3 and 138.2 ps at SS, TT and FF (early, derated). The integration
+notes (section Clocks) give 238.0 to 290.7 ps at SS for the registers with the port driver of the
+flow's constraints, which the views leave out.
+
+Models against the block
+------------------------
+
+``flow/views/compare.py`` reads every port's figures from each model at 0 ps transitions and a 4 fF
+load, and ``flow/views/timing.tcl`` measures the same on the block in the session that wrote the
+model: for an input, the path to a register less the capture clock's required time after its edge
+(setup), or the reverse on the shortest path (hold); for an output, the arrival after the launching
+register's clock edge. The full lists are ``build/views/report/compare_*.txt``. The differences, model
+less block, over all ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 314 inputs, resets aside
+     - setup
+     - -30.0 to -29.9
+     - -30.0 to -29.9
+     - -30.0 to -29.9
+   * - 314 inputs, resets aside
+     - hold
+     - -8.0
+     - -8.0
+     - -8.0
+   * - 167 outputs
+     - clock to output, late
+     - -34.8 to -14.9
+     - -24.7 to -10.2
+     - -19.9 to -7.5
+   * - 167 outputs
+     - clock to output, early
+     - +8.9 to +31.3
+     - +6.1 to +22.4
+     - +4.6 to +17.3
+
+The input checks equal the block's less the clock uncertainty of the constraints (30 ps setup, 8 ps
+hold), which the chip adds itself. The output delays come without the 5% derates: the block's late
+arrival divided by 1.05, and its early one by 0.95, lie within 1.2 ps of the model at nine outputs in
+ten at SS (0.8 ps at TT, 0.6 ps at FF). ``q_redo_valid`` and ``q_ready``, which the reset
+synchronizer's second stage gates, are the exception. At SS their late arrival reads 7.2 and 2.5 ps
+after the model's with the derate, so the model is that much short for the chip's setup at these two
+pins. Their early arrival reads 9.3 and 3.6 ps after the model's, which is on the safe side for hold.
+Some ports at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - model (ps)
+     - block (ps)
+   * - ``q_data[0]``
+     - setup
+     - -21.4
+     - +8.6
+   * - ``q_valid``
+     - setup
+     - -28.0
+     - +2.0
+   * - ``m_axis_tready``
+     - setup
+     - 171.8
+     - 201.8
+   * - ``cfg_req``
+     - hold
+     - -3.8
+     - +4.2
+   * - ``m_axis_tdata[0]``
+     - clock to output, late
+     - 421.7
+     - 443.2
+   * - ``m_axis_tvalid``
+     - clock to output, late
+     - 558.4
+     - 586.5
+   * - ``q_ready``
+     - clock to output, early
+     - 413.1
+     - 395.8
+   * - ``cfg_ack``
+     - clock to output, late
+     - 477.4
+     - 501.5
+   * - ``rst_n``
+     - setup
+     - -37.7
+     - +195.6
+   * - ``sys_rst_n``
+     - setup
+     - 580.1
+     - 297.1
+
+The block times ``rst_n`` and ``sys_rst_n`` to their synchronizers by ``set_max_delay 1021
+-ignore_clock_latency``. The model leaves out exceptions given with ``-to`` (the tool warns of it)
+and gives the resets ordinary setup and hold arcs to the clocks of the registers that they reach. Their
+setup figures differ by 133 to 283 ps, and the hold figure of ``sys_rst_n`` by 68 to 85 ps, over the
+three corners. No path from an input port ends at an SRAM, and
+none to an output port starts at one (up to 1,000 paths a port, at SS), so the port arcs do not rest on
+the SRAM views.
+
+Read-back check
+---------------
+
+``checks/views_check.tcl`` runs in OpenROAD, and ``make views`` fails when it fails. It reads the kit's
+LEFs, the abstract as a macro and the DEF of the copied database, then each model into the timer. It
+holds the abstract's size to the die, and every DEF port, the supply pins included, to a LEF pin of the
+same direction with the same shapes on the same layers, and fails on a LEF pin that is no port. In each
+model every signal port must be a pin of the same direction and no pin may be missing from the layout.
+``clk`` and ``sys_clk`` must be clock pins, every input with a load must have setup and hold arcs from
+its clock, and every output a clock-to-output arc from its clock (``sys_clk`` for ``cfg_``,
+``sys_rst_n`` and scan chain 16, ``clk`` for the rest). Inputs without a load and the two test controls
+are listed, not judged. On the views above it printed::
+
+    abstract: 502 pins, 332640 by 209520 as the die
+    babbler_vlc_ss: 500 pins, clock pins clk, sys_clk, arcs on every read port; unread inputs without
+        arcs: 13 (cfg_addr[0], cfg_addr[1], cfg_wdata[12], ..., cfg_wdata[31])
+    babbler_vlc_tt: (the same)
+    babbler_vlc_ff: (the same)
+    VIEWS PASS
+
+The 13 unread inputs are those that the sign-off configuration allows as unread.
+
+Seen to fail
+------------
+
+``make views-check-bad`` copies the abstract and the SS model, takes ``m_axis_tvalid`` out of each,
+and runs the check on each copy. It passes only when the check fails and names the pin. At 3a8221a it
+took 36 s::
+
+    VIEWS FAIL  port m_axis_tvalid of the layout is no pin of the LEF
+    views-check: failed (exit 1), log in build/views/bad/check_lef.log
+    VIEWS FAIL  babbler_vlc_ss: no pin m_axis_tvalid
+    views-check: failed (exit 1), log in build/views/bad/check_lib.log
+    views-check-bad: the check failed on both damaged views, as it must
+
+Other damaged copies were checked by hand with ``make views-check VIEWS_CHECK_LEF=... VIEWS_CHECK_LIBS=...``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - result
+   * - abstract, the ``m_axis_tvalid`` shape moved 0.048 um north
+     - ``VIEWS FAIL  pin m_axis_tvalid: layout {M4 332556 76272 332640 76296}, LEF {M4 332556 76320 332640
+       76344}``
+   * - abstract, ``q_valid`` on M6 in place of M4
+     - ``VIEWS FAIL  pin q_valid: layout {M4 0 108336 84 108360}, LEF {M6 0 108336 84 108360}``
+   * - FF model, ``sys_clk`` without ``clock : true``
+     - ``VIEWS FAIL  babbler_vlc_ff: sys_clk is no clock pin``
+   * - TT model, ``m_axis_tdata[7]`` related to ``sys_clk``
+     - ``VIEWS FAIL  babbler_vlc_tt: pin m_axis_tdata[7] has no output arc from clk (it has {output
+       sys_clk})``
+
+Rebuilding
+----------
+
+Two full runs of ``make views`` at 3a8221a, the second from an empty build folder, wrote byte-identical
+abstracts, models and tables, so sign-off's ``rebuilt`` check can compare the committed files under ``views/`` with those
+of ``build/views/``. The extraction itself can vary in the last digits of a few couplings from run to
+run (seen when each corner extracted on its own), which is why one extraction serves all three
+corners.
+
+Not checked
+-----------
+
+The abstract has no antenna figures. The chip's routing over M8 and M9 was not tried, and the models
+were not read into a chip-level timing run. Models for mode ``shift`` were not written; its constraints
+are only copied. The SPEF files were read back by the timer and not compared with another extractor.
