@@ -26,10 +26,11 @@ bench-signoff:
 model:
 	sh model/murphi/run.sh build/murphi
 
-# every stage from the RTL to the GDS, the whole sign-off and the own checks; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv
+# every stage from the RTL to the GDS, the views, the whole sign-off and the own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/$(TOP).gds
+	$(MAKE) --no-print-directory views
 	@status=0; $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: the sign-off or an own check failed"; exit 1; fi

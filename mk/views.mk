@@ -1,7 +1,7 @@
 # hand-off views of the final layout; VIEWS_FROM=$(BUILD)/routed reads the routed one instead
 VIEWS_FROM ?= $(BUILD)/final
 VIEWS_DIR ?= build/views
-VIEWS_TARGET := make views
+VIEWS_TARGET := make views-update
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_tt := $(TT_LIBS)
@@ -23,13 +23,16 @@ VIEWS_CHECK_LOG ?= $(VIEWS_DIR)/logs/check.log
 VIEWS_CHECK = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-update views-check views-check-bad
 
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 	@for corner in $(VIEW_CORNERS); do \
 		$(PYTHON) flow/views/compare.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(VIEWS_DIR)/raw/ports_$$corner.txt \
 			$(VIEWS_DIR)/report/compare_$$corner.txt > /dev/null || exit 1; done
+
+# the built views become the committed ones; sign-off's rebuilt check compares the two afterwards
+views-update: views
 	mkdir -p views
 	cp $(VIEW_FILES) views/
 
@@ -45,7 +48,7 @@ $(VIEWS_DIR)/source.stamp: FORCE
 		echo "views: copying $(VIEWS_FROM).odb and .def"; rm -f $(VIEW_SOURCE).origin; \
 		cp $(VIEWS_FROM).odb $(VIEW_SOURCE).odb && cp $(VIEWS_FROM).def $(VIEW_SOURCE).def \
 		&& echo "$$origin" > $(VIEW_SOURCE).origin; fi
-	$(call stamp,$(VIEW_SOURCE).odb $(VIEW_SOURCE).def $(VIEWS_INPUTS),$(VIEWS_FROM) $(LEF_LIST) $(SLOW_LIBS) $(TT_LIBS) $(FAST_LIBS))
+	$(call stamp,$(VIEW_SOURCE).odb $(VIEW_SOURCE).def $(VIEWS_INPUTS),$(VIEWS_TARGET) $(VIEWS_FROM) $(LEF_LIST) $(SLOW_LIBS) $(TT_LIBS) $(FAST_LIBS))
 
 # netlist without fillers, raw abstract, M8 straps, one SPEF for every corner, the constraints by mode
 $(VIEWS_DIR)/layout.done: $(VIEWS_DIR)/source.stamp

@@ -6,6 +6,19 @@ synth = "build/babbler_vlc/synth.v"
 def = "build/babbler_vlc/final.def"
 gds = "build/babbler_vlc/babbler_vlc.gds"
 
+# hand-off views, written by make views from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.rst"
+built = "build/views/*.rst"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
