@@ -3,14 +3,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# rails, M5 straps that also reach the SRAM pins on M4, and the M8 and M9 mesh with the block pins on M9
+# rails, M5 straps that also reach the SRAM pins on M4, and the M8 and M9 mesh with the block pins on M9.
+# M8 runs at half the pitch of M9: each M5 strap then meets a stack twice as often, which halves both
+# the narrow M5 run to an SRAM pin and the resistance of the six-row stacks that feed it.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
     -pitch $macro_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_width -pitch $lower_mesh_pitch \
+    -offset [expr {$lower_mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -32,6 +32,7 @@ set macro_strap_spacing 0.072
 set macro_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 21.6
+set lower_mesh_pitch 10.8
 set stack_rows 6
 
 # routing: signals below M8, which with M9 carries the supply mesh; M1 only within the cells
