@@ -306,10 +306,13 @@ so it gets a small tree of its own.
 Power
 -----
 
-Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps over the
-macros to reach their M4 pins, and an M8 and M9 mesh over the whole block,
-with the block's supply pins on M9. Static IR drop is at most 3% per rail
-at SS.
+Signals use M1 to M7. Power uses M1 and M2 rails, M5 straps every 5.4 um
+that also reach the macros' M4 pins, and an M8 and M9 mesh over the whole
+block (1.6 um straps, M9 every 21.6 um and M8 every 10.8 um), with the
+block's supply pins on M9. The stacks from M5 to M8 keep to six rows of
+cuts, which the M6 width rule allows, so M8 runs at half the pitch of M9 to
+give the SRAMs enough of them (run record *Power and IR drop*). Static IR
+drop is at most 3% per rail at SS.
 
 Each SRAM is given a power of its own for that check: 5 mW for
 fakeram7_64x256, 3 mW for fakeram_256x64 and 2 mW for fakeram7_128x64. For

@@ -105,9 +105,45 @@ SRAMs, not the 85 mW of stated SRAM power alone. From its VDD report::
      - header memory 1, (50.7, 122.2) um
      - 1.13%, 7.1 mV
 
+Six-row stacks and the denser M8 mesh
+-------------------------------------
+
+The stacks from M5 to M8 were cut to six rows of cuts to clear M6.W.2 (commit 0bf72a3). The second
+whole sign-off, on the layout of 3bb6696 with those stacks, then failed the VDD drop (record
+*Sign-off*, section Second whole sign-off):
+
+.. code-block:: text
+
+   fail drop/VDD: 3.0725 % (at most 3), 19.4 mV at g_hdr[1].u_hdr_mem.u_macro (50.696, 122.544)
+   pass drop/VSS: 2.8725 % (at most 3), 18.1 mV at g_hdr[1].u_hdr_mem.u_macro (50.696, 122.16)
+
+The worst nodes were all SRAM supply pins (header memories 19.4 and 18.8 mV, context and slice
+buffers about 14.5 mV, banks about 14 mV), against at most 6 mV at any standard cell. An SRAM takes
+its current from the 0.12 um M5 straps over it (3.9 ohm per um), and each strap from the stacks
+where it meets an M8 strap, every 21.6 um. With six cuts a level a stack has about 4.7 ohm, roughly
+three times what it had before. Both the M5 run and the stacks scale with the M8 pitch, so M8 now
+runs at 10.8 um, half the pitch of M9. M8 carries no signal, so the only cost is the extra stack pads
+on M6 and M7. A run of the ``ir`` check alone (``signoff run ... --only ir --out
+build/signoff/irtrial`` on a trial build of that change) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - M8 at 21.6 um (3bb6696)
+     - M8 at 10.8 um (trial)
+   * - VDD
+     - 3.07%, 19.4 mV
+     - 1.76%, 11.1 mV
+   * - VSS
+     - 2.87%, 18.1 mV
+     - 1.62%, 10.2 mV
+
+The routed trial met setup with +48.0 ps at SS and hold with +8.1 ps at FF in the flow's own timing,
+with no router violation. The figures of the final layout are in record *Sign-off*.
+
 Not checked
 -----------
 
-Power and IR drop on the grid of 0bf72a3, whose via stacks from M5 to M8 keep to six rows of cuts:
-the later sign-off run on that layout left both checks out. Glitch power, since the activity comes
-from a run without cell delays. A drop with the SRAMs at their stated power alone was not run.
+Glitch power, since the activity comes from a run without cell delays. A drop with the SRAMs at
+their stated power alone was not run.

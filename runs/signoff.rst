@@ -125,3 +125,29 @@ reaches 99.3% of lines and 98.6% of branches (commit fcb4ea0). After the
 bench's boundary cases and extreme levels were added (commit a094c67), all
 twelve runs pass in 11 s and the mutant check catches 28 of 30 drawn mutants
 and 17 of 20 in control logic.
+
+Second whole sign-off
+---------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` from a clean clone of commit 9dac468, the first
+with the ECO stage, built every stage from the RTL (6 minutes; the ECO stage found nothing to repair)
+and ran the whole sign-off in 78 minutes, then the own checks, which all passed. The clone had no
+locked limits beside it, so ``lock`` was not applicable. The layout is that of 3bb6696, with the
+supply via stacks of six rows. The verdict was SIGNOFF FAIL with 26 checks passing:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 2824 s
+           fail drop/VDD: 3.0725 % (at most 3), 19.4 mV at g_hdr[1].u_hdr_mem.u_macro (50.696, 122.544)
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row babbler_vlc:record: remove the row
+   SIGNOFF FAIL babbler_vlc (not signed off): 26 passed; failed: ir, record; not applicable: lock,
+     frozen, antenna, rebuilt, levels, faults
+
+VSS passed at 2.87% (18.1 mV), at the same header memory. Setup slack was +114.7 ps at SS and hold
++8.7 ps at FF, power 164.0 mW (estimate), DRC clean beyond the stock rules. The six-row stacks had
+raised the drop from 2.08% to 3.07%, at the SRAMs, which draw most of the power through narrow M5
+straps and the stacks above them. The fix, a denser M8 mesh, is in record *Power and IR drop*. The
+``record`` failure only says that the pending row had to go once the run wrote ``runs/signoff.csv``.
+The mutant check of this run used the bench of 9dac468, before the directed checks for survivors 95
+and 100 landed.
