@@ -2,20 +2,107 @@ BABBLER-VLC integration notes
 =============================
 
 ``babbler_vlc`` is placed twice on the chip, each copy between its encoder
-core on the west and its packet DMA on the east. This page gives what the
-chip needs to know beyond the port list in *BABBLER-VLC interface*.
-
-The figures below come from two saved sign-off runs: the first whole run on the layout of 9376bc1 (``signoff run
-signoff/babbler_vlc.toml -j 4``) and the run ``signoff run
-signoff/babbler_vlc.toml --only
-slack,electrical,clocks,placement,routing,grid,macros,lvs`` on the layout of
-0bf72a3, which has the current supply grid. The figures will be renewed by
-the final whole sign-off.
+core on the west and its packet DMA on the east, on the clock spine that the
+three share. This page gives what the chip needs beyond the port list in
+*BABBLER-VLC interface*. Unless a figure names another run, it comes from
+the final layout, which ``make signoff`` builds from the RTL through the ECO
+stage, and from the views that ``make views`` writes from it (run records
+*Sign-off*, section Final whole sign-off, and *Hand-off views*).
 
 Views
 -----
 
-The block's views are listed here once they are built.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - state
+     - written by
+   * - GDS, top cell ``babbler_vlc``, the SRAMs as their abstracts
+     - ``build/babbler_vlc/babbler_vlc.gds``
+     - built, not committed
+     - ``make gds``
+   * - LEF abstract
+     - ``views/babbler_vlc.lef``
+     - committed, compared by sign-off's ``rebuilt`` check
+     - ``make views``, copied by ``make views-update``
+   * - Liberty at SS (0.63 V, 100 C), TT and FF, mode ``func``
+     - ``views/babbler_vlc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - committed, compared by ``rebuilt``
+     - ``make views``, one session a corner
+   * - pin order
+     - ``views/babbler_vlc_pins.rst``
+     - committed, compared by ``rebuilt``
+     - ``make views``
+   * - scan chain order
+     - ``views/babbler_vlc_chains.rst``
+     - committed, compared by ``rebuilt``
+     - ``make views``
+   * - scan-inserted netlist without fillers
+     - ``build/views/babbler_vlc.v``
+     - built
+     - ``make views``
+   * - SPEF at SS, TT and FF
+     - ``build/views/babbler_vlc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - built; ASAP7 has one set of extraction rules, so the three are the
+       same extraction
+     - ``make views``
+   * - constraints by mode
+     - ``build/views/sdc/``
+     - built, copies of ``constraints/``
+     - ``make views``
+
+``make views`` reads the LEF back into a database beside the layout's DEF
+and each Liberty into the timer, and fails when a pin, the size, a pin layer
+or a clock arc differs from the layout (``VIEWS PASS`` on the final layout).
+The Liberty models leave out the ports' driving cell and the 5% derates,
+which the chip applies with its own drivers. Their differences from the
+block's own timing are listed in run record *Hand-off views*.
+
+Pins and edges
+--------------
+
+The block is 332.64 x 209.52 um (die), with its rows on a 328.32 x 205.20 um
+core 2.16 um inside the outline. Its 500 signal pins sit on three edges,
+every pin 0.024 um wide on a 0.096 um pitch where they are packed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 298
+     - ``q_*`` to the encoder core
+   * - east
+     - M4
+     - 79
+     - ``m_axis_*`` to the packet DMA
+   * - south
+     - M5
+     - 123
+     - ``clk``, ``rst_n``, ``sys_clk``, ``sys_rst_n``, ``cfg_*``,
+       ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+
+The north edge has no pin. ``views/babbler_vlc_pins.rst`` gives every port
+with its edge, layer, position and order along the edge.
+
+Routing over the block and keep-out
+-----------------------------------
+
+The abstract blocks M1 to M7 over the whole block. M8 is blocked only
+under the 38 supply straps of the block's mesh (1.6 um, a VDD and VSS pair
+every 10.8 um, running east-west), and M9 only under the 30 supply pins
+(1.6 um, a pair every 21.6 um, running north-south). The chip may route
+over the block on M8 and M9 between those straps. The block needs no halo
+for its own rules, since its rows and taps end 2.16 um inside the outline.
+The chip should keep its own cells and wires clear of the west, east and
+south edges for a few microns, so that the densely packed M4 and M5 pins
+can be reached.
 
 Clocks
 ------
@@ -27,9 +114,32 @@ pin within 80 ps of each other. The wide crossings with the neighbours
 (``q_data`` and ``m_axis_tdata``) close only when the three trees match.
 ``sys_clk`` is asynchronous to ``clk``.
 
-The insertion delay that the neighbours must match, from the ``clk`` pin to
-the clock pins of the block's registers, as the run on 0bf72a3 measured it
-on extracted wires (16,178 registers on ``clk``, 292 on ``sys_clk``):
+Each Liberty model states the insertion delay on its clock pins
+(``insertion_delay_min`` and ``insertion_delay_max``, and the model's
+minimum and maximum clock-tree tables), from the clock pin to the block's
+sinks, without derates and without a driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 212.9 to 286.0
+     - 168.3 to 221.1
+     - 143.6 to 185.8
+   * - ``sys_clk``
+     - 55.0 to 67.2
+     - 41.0 to 50.2
+     - 33.3 to 40.8
+
+The least ``clk`` figure at each corner is an SRAM clock pin, whose load
+comes from the SRAM's typical view, so it is an estimate. With the block's
+own constraints (a ``BUFx4`` driving the clock pin and the late 5% derate),
+a timing session on the final layout and its extraction gives these arrival
+times at the registers alone:
 
 .. list-table::
    :header-rows: 1
@@ -38,42 +148,61 @@ on extracted wires (16,178 registers on ``clk``, 292 on ``sys_clk``):
      - least (ps)
      - most (ps)
      - mean (ps)
-   * - ``clk``, SS
-     - 238.0
-     - 290.7
-     - 257.9
-   * - ``clk``, TT
-     - 186.0
-     - 225.8
-     - 201.6
+   * - ``clk``, SS (16,178 registers)
+     - 256.2
+     - 312.4
+     - 275.8
    * - ``clk``, FF
-     - 156.9
-     - 190.7
-     - 170.4
-   * - ``sys_clk``, SS
-     - 74.0
-     - 80.8
-     - 76.4
+     - 167.0
+     - 200.5
+     - 180.5
+   * - ``sys_clk``, SS (292 registers)
+     - 81.2
+     - 88.3
+     - 84.1
    * - ``sys_clk``, FF
-     - 41.4
-     - 46.5
-     - 43.5
+     - 44.8
+     - 50.3
+     - 47.3
 
-The first whole run on 9376bc1 measured the same within 2.1 ps. A timing
-session with the late derate of the constraints, on the routed layout of
-3bb6696, puts the registers of ``clk`` 12 to 19 ps later at SS and 6 to 10
-ps later at FF. The SRAM clock pins come 13 to 29 ps before the registers'
-median (run record *Clock tree*).
+Sign-off's own mean arrival at the registers, which the port budgets count
+from, is given in run record *Sign-off* for each corner. The SRAM clock pins
+come 13 to 29 ps before the registers' median (run record *Clock tree*).
 
 The port budgets of the ``q_`` and ``m_axis_`` ports count from the mean
 arrival at the registers (*BABBLER-VLC specification*, section Timing
 budget). A neighbour whose own registers see a different arrival moves
 these budgets by the difference. The registers at those ports lie within
-7.1 ps of the mean at SS (run record *Clock tree*, section Port registers
-against the mean arrival).
+8.1 ps of the mean at SS (``make check-clocks`` on the final layout).
 
-Resets
-------
+Power
+-----
+
+The block's supply pins are the 15 VDD and 15 VSS straps on M9. The static
+IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the block and
+the chip together. Sign-off takes the block's own drop with ideal supplies
+at those pins, at the power of the workload test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop
+     - left to the chip's grid
+   * - VDD
+     - IR_VDD
+     - LEFT_VDD
+   * - VSS
+     - IR_VSS
+     - LEFT_VSS
+
+These are estimates, since the SRAMs' power comes from their typical view
+and the powers stated for them (run record *Power and IR drop*), POWER_MW
+for the block. The worst drop lies at the header SRAMs in the west of the
+middle band, so a chip bump or strap near x = 50 um helps most.
+
+Resets and first access
+-----------------------
 
 ``rst_n`` and ``sys_rst_n`` are asynchronous at the pins and act through
 synchronizers on their own clocks, so each clock must run while its reset
@@ -84,17 +213,23 @@ encoder core's quantizer can keep running through a core reset, because
 the block drops beats until the next picture start, but it must forget any
 re-request that it had not answered.
 
+Before the first picture, software writes ``MTU`` (0x0004) and
+``PIC_SIZE`` (0x0008) and then 1 to ``APPLY`` (0x000C); the block takes the
+new values at the next picture start. Without an ``APPLY`` since
+``sys_rst_n`` the core keeps its reset values (MTU 1,400 bytes, 120 x 68
+macroblocks). The host also sends the sequence and picture parameter sets,
+with the values in *BABBLER-VLC interface*, section Coded stream. The
+status counters are read on the register port.
+
 Test
 ----
 
 The block has full scan on 17 chains of SDFH flops, stitched by location
-within one clock domain each. Chains 0 to 15 shift on ``clk``, and chain 16
+within one clock domain each. Chains 0 to 15 shift on ``clk`` and chain 16
 on ``sys_clk``. A chain marked inverting gives at ``scan_out`` the
-complement of what entered at ``scan_in``. The chains below were traced in
-the routed netlist of 3bb6696 by the project's scan check
-(``checks/scan_shift.py``, the tracing step of ``make check-scan``). The
-whole check, with its simulation, shifted every chain bit by bit on a
-routed netlist (run record *First whole sign-off*).
+complement of what entered at ``scan_in``. ``views/babbler_vlc_chains.rst``
+lists each chain with its first and last flop; ``make check-scan`` shifts
+every chain bit by bit on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -145,42 +280,10 @@ their test enable, so they are open during shift.
 
 With ``test_mode`` = 1 both reset pins act directly on their registers,
 without the synchronizers. Shift is timed in mode ``shift`` at SS, TT and
-FF (both saved runs pass setup and hold there, +338.7 ps of setup at SS on
-0bf72a3). Capture has no constraints of its own and was not timed. In
+FF by sign-off. Capture has no constraints of its own and was not timed. In
 functional mode ``scan_in[15:0]`` and ``scan_out[15:0]`` are timed against
 the mean arrival of ``clk`` with a quarter of its period each way, and
-``scan_in[16]`` and ``scan_out[16]`` against ``sys_clk``.
-
-Software
---------
-
-The host sends the sequence and picture parameter sets, with the values in
-*BABBLER-VLC interface*, section Coded stream. It writes ``MTU`` and
-``PIC_SIZE`` and then ``APPLY``; the block takes the new values at the next
-picture start. The status counters are read on the register port.
-
-Power
------
-
-The block's supply pins are on M9, 15 shapes for each of VDD and VSS. The
-static IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the
-block and the chip together. The first whole run on 9376bc1 took the drop
-with ideal supplies at the block's own pins, at 164.0 mW for the block:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - block's own drop
-     - left to the chip's grid
-   * - VDD
-     - 2.08%, 13.1 mV
-     - 0.92%, 5.8 mV
-   * - VSS
-     - 1.87%, 11.8 mV
-     - 1.13%, 7.1 mV
-
-These are estimates, since the SRAMs' power comes from their typical view
-and the powers stated for them (run record *Power and IR drop*). They were
-measured on the supply grid before its via stacks were cut to six rows of
-cuts (0bf72a3); the run on 0bf72a3 did not check power or IR drop.
+``scan_in[16]`` and ``scan_out[16]`` against ``sys_clk``. Without a driving
+cell, the FF model asks for a hold time at ``scan_in[0]`` that the block
+meets only with the flow's ``BUFx4`` in front (run record *Hand-off
+views*), so the chip's scan driver and wire must give that much delay.

@@ -358,3 +358,36 @@ Not checked
 The abstract has no antenna figures. The chip's routing over M8 and M9 was not tried, and the models
 were not read into a chip-level timing run. Models for mode ``shift`` were not written; its constraints
 are only copied. The SPEF files were read back by the timer and not compared with another extractor.
+
+Views of the final layout
+-------------------------
+
+The supply grid changed after the run above (M8 at 10.8 um, record *Power and IR drop*), so the views
+were written again by ``make views-update THREADS=4`` on the final layout of commit ff17295 and
+committed in aa74eb3. The read-back check passed (``VIEWS PASS``, 502 LEF pins, size equal to the die,
+500 pins and both clock pins in each model). The pins kept their places. The LEF now blocks M8 under
+38 straps, and the VSS straps on M9 end at 207.369 um like those of VDD. The insertion delay on the
+clock pins of the new models, without derates and driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 212.9 to 286.0
+     - 168.3 to 221.1
+     - 143.6 to 185.8
+   * - ``sys_clk``
+     - 55.0 to 67.2
+     - 41.0 to 50.2
+     - 33.3 to 40.8
+
+The models against the block in the same sessions, model less block over all ports: input setup
+-30.0 ps and hold -8.0 ps at every corner (the clock uncertainty), clock to output late -35.9 to
+-14.8 ps at SS, -25.8 to -10.1 ps at TT and -20.9 to -7.5 ps at FF, and early +8.4 to +31.9 ps at SS,
++6.1 to +23.2 ps at TT and +4.6 to +18.0 ps at FF, as before the derates and the scan outputs' chain
+ends. ``make signoff`` builds the views again from its own layout, and sign-off's ``rebuilt`` check
+compares them with these (record *Sign-off*, section Final whole sign-off).
