@@ -181,7 +181,8 @@ Power
 The block's supply pins are the 15 VDD and 15 VSS straps on M9. The static
 IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the block and
 the chip together. Sign-off takes the block's own drop with ideal supplies
-at those pins, at the power of the workload test:
+at those pins, at the power of the workload test (``signoff run ... --only
+ir`` on the final layout):
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +191,14 @@ at those pins, at the power of the workload test:
      - block's own drop
      - left to the chip's grid
    * - VDD
-     - IR_VDD
-     - LEFT_VDD
+     - 1.76%, 11.1 mV
+     - 1.24%, 7.8 mV
    * - VSS
-     - IR_VSS
-     - LEFT_VSS
+     - 1.62%, 10.2 mV
+     - 1.38%, 8.7 mV
 
 These are estimates, since the SRAMs' power comes from their typical view
-and the powers stated for them (run record *Power and IR drop*), POWER_MW
+and the powers stated for them (run record *Power and IR drop*), 164 mW
 for the block. The worst drop lies at the header SRAMs in the west of the
 middle band, so a chip bump or strap near x = 50 um helps most.
 
