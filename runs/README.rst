@@ -146,6 +146,28 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 13,859
      - 95,731
+   * - ECO stage added, clean clone (``make signoff``)
+     - 2026-12-20
+     - 9dac468
+     - GDS, sign-off
+     - +105.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 13,859
+     - 95,731
+   * - M8 mesh at 10.8 um
+     - 2026-12-20
+     - e5a98b7
+     - GDS
+     - +48.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 13,807
+     - 95,872
 
 Records
 -------
