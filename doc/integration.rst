@@ -166,14 +166,16 @@ times at the registers alone:
      - 47.3
 
 Sign-off's own mean arrival at the registers, which the port budgets count
-from, is given in run record *Sign-off* for each corner. The SRAM clock pins
-come 13 to 29 ps before the registers' median (run record *Clock tree*).
+from, is 263.1 ps at SS, 206.3 ps at TT and 174.7 ps at FF for ``clk``, and
+77.0, 55.4 and 43.8 ps for ``sys_clk`` (final whole sign-off, with the
+driving cell and without derates). The SRAM clock pins come 13 to 29 ps
+before the registers' median (run record *Clock tree*).
 
 The port budgets of the ``q_`` and ``m_axis_`` ports count from the mean
 arrival at the registers (*BABBLER-VLC specification*, section Timing
 budget). A neighbour whose own registers see a different arrival moves
 these budgets by the difference. The registers at those ports lie within
-8.1 ps of the mean at SS (``make check-clocks`` on the final layout).
+8.4 ps of the mean at SS (``make check-clocks`` on the final layout).
 
 Power
 -----
@@ -181,8 +183,7 @@ Power
 The block's supply pins are the 15 VDD and 15 VSS straps on M9. The static
 IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the block and
 the chip together. Sign-off takes the block's own drop with ideal supplies
-at those pins, at the power of the workload test (``signoff run ... --only
-ir`` on the final layout):
+at those pins, at the power of the workload test (final whole sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ ir`` on the final layout):
      - 1.38%, 8.7 mV
 
 These are estimates, since the SRAMs' power comes from their typical view
-and the powers stated for them (run record *Power and IR drop*), 164 mW
+and the powers stated for them (run record *Power and IR drop*), 163.9 mW
 for the block. The worst drop lies at the header SRAMs in the west of the
 middle band, so a chip bump or strap near x = 50 um helps most.
 

@@ -288,3 +288,9 @@ and the other 25 within 6.1 ps. A gate hangs on its nearest tap, and its own tre
 itself only, so its registers can land up to 26 ps from the mean. The taps and gates were read from
 the routed database of 3bb6696, the arrivals from the sign-off run on 0bf72a3. The flow is unchanged:
 where the stitching ends the chains decides this figure, not the stream ports.
+
+On the final layout (M8 at 10.8 um, commit aa74eb3) the final whole sign-off reads 27.4 ps at SS,
+18.1 ps at TT and 13.3 ps at FF, at the same lane 5 capture register, which leaves 23.7 ps of the
+51.05 ps at SS. The ``q_`` and ``m_axis_`` registers lie within 8.4 ps of the mean there
+(``make check-clocks``, limit 30 ps). Both already keep more than the 8 ps of margin wanted for later
+ECOs, so the tree was left as it is.
