@@ -151,3 +151,74 @@ straps and the stacks above them. The fix, a denser M8 mesh, is in record *Power
 ``record`` failure only says that the pending row had to go once the run wrote ``runs/signoff.csv``.
 The mutant check of this run used the bench of 9dac468, before the directed checks for survivors 95
 and 100 landed.
+
+Final whole sign-off
+--------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit aa74eb3, placed
+beside the locked limits so that ``lock`` was judged. It built every stage from the RTL (both ECO
+passes found nothing to repair), the GDS and the views, ran the whole sign-off in 55 minutes and then
+the own checks, 73 minutes in all. The committed ``runs/signoff.csv`` is the file that this run wrote.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 348 s
+   PASS  lvs          7 of 7 items passed, 1509 s
+   PASS  slack        36 of 36 items passed, 1622 s
+   PASS  mutants      2 of 2 items passed, 2845 s
+   PASS  clocks       16 of 16 items passed, 2965 s
+   PASS  drc          3 of 3 items passed, 3139 s
+   PASS  ir           2 of 2 items passed, 3307 s
+   SIGNOFF PASS babbler_vlc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   check-own: no check failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func``, SS / TT / FF
+     - +53.7 / +252.7 / +305.0 ps (worst path ``u_header.rec_slice_mb[1]`` to
+       ``u_header.u_avail.distance_assumed[15]`` at SS)
+   * - hold slack, SS / TT / FF
+     - +32.7 / +17.5 / +8.7 ps (``cfg_wdata[23]`` into ``u_regs.height_mbs[7]``)
+   * - setup slack, ``shift``, SS
+     - +333.9 ps
+   * - clock latency (mean at the registers, SS), skew, slew
+     - 263.1 ps, 53.5 ps, 26.1 ps
+   * - port registers against the mean, SS (limit 51.05 ps)
+     - 27.4 ps
+   * - power (estimate), of it in the SRAMs
+     - 163.9 mW, 143.1 mW
+   * - static IR drop (estimate), VDD / VSS
+     - 1.76% (11.1 mV) / 1.62% (10.2 mV), at header memory 1
+   * - DRC beyond the stock rules, router violations, opens, shorts
+     - 0, 0, 0, 0 (60,815 markers in 13 stock rules not judged)
+   * - cells after synthesis, placed cells, registers
+     - 83,031, 95,872, 16,470
+   * - die, core, utilization
+     - 332.64 x 209.52 um (69,695 um2), 328.32 x 205.20 um, 57.0%
+   * - wire, vias
+     - 893,769 um, 1,049,866
+   * - bench, ``mb_window_cycles``
+     - 12 runs pass, 29,989 cycles (limit 32,000)
+   * - coverage
+     - 99.4% of lines, 98.9% of branches
+   * - mutants caught
+     - 28 of 30, 19 of 20 in control logic
+   * - views
+     - LEF, three Liberty models and two tables equal to the committed ones
+
+The own checks on the same layout: ``clk`` insertion 244.6 to 312.4 ps and 67.8 ps of skew across
+every flop and SRAM clock pin (limits 350 and 80 ps), the 454 stream port registers within 8.4 ps of
+the mean (limit 30 ps), 4,025 hold buffers and 10 delay cells, 2.43% of the cell area (limit 10%), no
+SLVT cell, all 17 scan chains shifting bit by bit, and no control output unknown after reset in the RTL
+or the synthesized netlist.
+
+The SRAMs have abstract views only, and their single typical Liberty view is derated in the
+constraints (0.90 early and 1.10 late on delays, 1.10 on setup checks). The slack of paths into and
+out of them, their power and the total that contains it, the IR drop, and their content in the GDS
+(pins and obstructions) are estimates.
