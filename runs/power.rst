@@ -2,7 +2,7 @@ Power and IR drop
 =================
 
 Power and static IR drop have been measured once, by the first whole sign-off on the layout of
-9376bc1 (``signoff run signoff/babbler_vlc.toml -j 4``, record *First whole sign-off*). Its power
+9376bc1 (``signoff run signoff/babbler_vlc.toml -j 4``, record *Sign-off*, section First whole sign-off). Its power
 check takes the activity of the workload test (``test=workload``, 139.1 us of ``clk`` at 1.021 ns),
 the extracted layout and the SS Liberty of the cells, and gives each instance its internal, switching
 and leakage power. The IR check then solves the static drop of VDD and VSS at SS (0.63 V) from those

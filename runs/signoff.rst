@@ -1,7 +1,10 @@
-First whole sign-off
-====================
+Sign-off
+========
 
-The whole sign-off ran once on the routed layout and the GDS that ``make gds``
+First whole sign-off
+--------------------
+
+The whole sign-off ran first on the routed layout and the GDS that ``make gds``
 built from commit 9376bc1 (``signoff run signoff/babbler_vlc.toml -j 4``, about
 90 minutes, most of it in DRC). The layout, timing and deck checks read that
 layout. The testbench, however, was being extended in the work tree while the
