@@ -320,10 +320,10 @@ the 12 banks, the 7 context and slice-buffer memories and the 2 header
 memories that is 12 x 5 + 7 x 3 + 2 x 2 = 85 mW. Sign-off adds it to what
 the typical SRAM view gives at the workload's activity, 2.77 mW a memory
 (the clock pin's internal energy at 979.2 MHz and 0.13 mW of leakage), or
-58.1 mW for the 21. The first whole sign-off (``signoff run
-signoff/babbler_vlc.toml -j 4`` on 9376bc1) therefore counted 143.1 mW in
-the SRAMs and 164.0 mW for the block, and its IR check drew the same
-164.0 mW: 2.08% on VDD and 1.87% on VSS (estimates, run record *Power and
+58.1 mW for the 21. Sign-off therefore counts 143.1 mW in the SRAMs, and
+its IR check draws the block's whole power. The final whole sign-off
+(``make signoff`` on a clean clone of aa74eb3) gave 163.9 mW for the block
+and 1.76% of drop on VDD and 1.62% on VSS (estimates, run record *Power and
 IR drop*). When the block sits in a chip, the chip's own drop adds to it,
 so that share of the 3% is the chip's to give (*BABBLER-VLC integration
 notes*, section Power).

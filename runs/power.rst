@@ -140,7 +140,9 @@ build/signoff/irtrial`` on a trial build of that change) gave:
      - 1.62%, 10.2 mV
 
 The routed trial met setup with +48.0 ps at SS and hold with +8.1 ps at FF in the flow's own timing,
-with no router violation. The figures of the final layout are in record *Sign-off*.
+with no router violation. The final whole sign-off on that layout (commit aa74eb3) read the same
+drops, 1.76% on VDD and 1.62% on VSS, at 163.9 mW for the block and 143.1 mW in the SRAMs (record
+*Sign-off*, section Final whole sign-off).
 
 Not checked
 -----------
