@@ -199,6 +199,10 @@ Records
      - the routed picture by unit
    * - ``signoff.rst``
      - the whole sign-off runs, their failures and fixes
+   * - ``views.rst``
+     - the hand-off views, their read-back check and the models against the block
+   * - ``release.rst``
+     - release 1.0: commands, verdicts and checksums
 
 ``babbler_vlc_placed.png`` is the placed layout of the last run in the table, without wires, and
 ``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit, the SRAMs and the channels
