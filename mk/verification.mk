@@ -52,11 +52,32 @@ bench-monitor-bad:
 model:
 	sh model/murphi/run.sh build/murphi
 
-# every stage from the RTL to the GDS, the views, the whole sign-off and the own checks;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# Every stage from the RTL to the GDS and the views of release 1.0.1, the ECO nonref on that layout with
+# its GDS and views, both whole sign-offs side by side on cores of their own, and the own checks of both
+# layouts. SIGNOFF_FLAGS=--record renews both configurations' rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 7
+SIGNOFF_CORES_$(TOP) ?= 0-6
+SIGNOFF_CORES_$(TOP)_nonref ?= 7-13
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref
+
 signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory views
-	@status=0; $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory nonref-build
+	@mkdir -p build/logs
+	@status=0; echo "signoff: $(TOP) on cores $(SIGNOFF_CORES_$(TOP)), $(TOP)_nonref on cores $(SIGNOFF_CORES_$(TOP)_nonref)," \
+		"logs in build/logs"; \
+	taskset -c $(SIGNOFF_CORES_$(TOP)) $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> build/logs/signoff_$(TOP).log 2>&1 & release=$$!; \
+	sleep 60; \
+	taskset -c $(SIGNOFF_CORES_$(TOP)_nonref) $(SIGNOFF) run signoff/$(TOP)_nonref.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> build/logs/signoff_$(TOP)_nonref.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do log=build/logs/signoff_$$config.log; grep -E '^(FAIL|OPEN|ERROR) ' $$log; tail -n 1 $$log; \
+		tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for config in $(SIGNOFF_CONFIGS); do \
+		grep -q "^$$config," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no rows of $$config"; status=1; }; \
+		done;; esac; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	if [ $$status != 0 ]; then echo "signoff: the sign-off or an own check failed"; exit 1; fi
+	$(MAKE) --no-print-directory check-own-nonref || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: a sign-off or an own check failed"; exit 1; fi

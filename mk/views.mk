@@ -2,6 +2,7 @@
 VIEWS_FROM ?= $(BUILD)/final
 VIEWS_DIR ?= build/views
 VIEWS_TARGET := make views-update
+VIEWS_LEF_TARGET ?= $(VIEWS_TARGET)
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_tt := $(TT_LIBS)
@@ -76,7 +77,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/raw/$(TOP)_%.lib flow/views/liberty.py f
 
 $(VIEW_LEF) $(VIEWS_DIR)/$(TOP)_pins.rst &: $(VIEWS_DIR)/layout.done flow/views/abstract.py
 	$(PYTHON) flow/views/abstract.py $(VIEWS_DIR)/raw/$(TOP).lef $(VIEWS_DIR)/raw/mesh.txt $(VIEW_SOURCE).def \
-		"$(VIEWS_TARGET)" $(VIEW_LEF) $(VIEWS_DIR)/$(TOP)_pins.rst
+		"$(VIEWS_LEF_TARGET)" $(VIEW_LEF) $(VIEWS_DIR)/$(TOP)_pins.rst
 
 $(VIEWS_DIR)/$(TOP)_chains.rst: $(VIEWS_DIR)/layout.done flow/views/chains.py
 	$(PYTHON) flow/views/chains.py $(VIEWS_DIR)/$(TOP).v "$(VIEWS_TARGET)" $@
