@@ -25,10 +25,13 @@ views-nonref-update: views-nonref
 	mkdir -p views_nonref
 	cp $(foreach corner,$(VIEW_CORNERS),$(NONREF_VIEWS)/$(TOP)_$(corner).lib) $(NONREF_VIEWS)/$(TOP)_chains.rst views_nonref/
 
-# the sources, the patched synthesis, the layout ECO on this build's final layout, its GDS and views
+# The sources, the patched synthesis, the layout ECO on this build's final layout, its GDS and views.
+# The ECO's synthesis and layout keep four threads whatever the release used, so that they repeat exactly.
+NONREF_THREADS ?= 4
 nonref-build:
-	@$(MAKE) --no-print-directory nonref-sources nonref-vectors nonref-synth
-	@$(MAKE) --no-print-directory nonref-layout NONREF_START=$(BUILD)/final
+	@$(MAKE) --no-print-directory nonref-sources nonref-vectors
+	@$(MAKE) --no-print-directory nonref-synth THREADS=$(NONREF_THREADS)
+	@$(MAKE) --no-print-directory nonref-layout NONREF_START=$(BUILD)/final THREADS=$(NONREF_THREADS)
 	@$(MAKE) --no-print-directory nonref-gds views-nonref
 
 # scan, clock tree, cells and reset from X on the ECO layout; reset from X runs the patched RTL and the ECO netlist
