@@ -12,7 +12,7 @@ NONREF_TESTS ?= workload syntax levels mtu_edges stale wide narrow boundary stre
 NONREF_RELEASED_CASES := $(filter-out README.rst,$(notdir $(wildcard tests/cases/*)))
 
 .PHONY: nonref-sources nonref-selftest nonref-vectors nonref-check-vectors nonref-lint nonref-lint-bad nonref-bench \
-	nonref-bench-bad nonref-header-check nonref-header-check-bad nonref-conformance nonref-conformance-bad nonref-synth \
+	nonref-bench-bad nonref-bench-kind7-bad nonref-bench-edges-bad nonref-header-check nonref-header-check-bad nonref-conformance nonref-conformance-bad nonref-synth \
 	nonref-synth-released nonref-paths
 
 # patch fails on any hunk that needs fuzz or does not apply, and leaves no reject files
@@ -88,6 +88,47 @@ nonref-bench-bad: $(NONREF_DIR)/tests/cases/nonref/nal.hex
 	@grep -m1 'BENCH FAIL' $(NONREF_DIR)/logs/bench_released.log \
 		|| { echo "nonref-bench-bad: failed for another reason"; exit 1; }
 	@echo "nonref-bench-bad: the released RTL fails the non-reference case, as it must"
+
+# a copy of the patched ingress that takes a record with mb_kind 7 as any other must fail the regs run
+nonref-bench-kind7-bad: $(NONREF_DIR)/tests/cases/nonref/nal.hex
+	mkdir -p $(NONREF_DIR)/kind7_bad
+	sed 's/end else if (head_mb_kind == 3.d7) begin/end else if (1'"'"'b0) begin/' \
+		$(NONREF_DIR)/rtl/vlc_ingress.sv > $(NONREF_DIR)/kind7_bad/vlc_ingress.sv
+	@! cmp -s $(NONREF_DIR)/rtl/vlc_ingress.sv $(NONREF_DIR)/kind7_bad/vlc_ingress.sv \
+		|| { echo "nonref-bench-kind7-bad: no line to change"; exit 1; }
+	@if (cd $(NONREF_DIR) && $(SIMULATE) $(subst rtl/vlc_ingress.sv,kind7_bad/vlc_ingress.sv,$(RTL_FILES)) \
+		$(NONREF_MACROS) $(NONREF_BENCH_FILES) --top babbler_vlc_tb +test=regs > logs/bench_kind7_bad.log 2>&1); then \
+		echo "nonref-bench-kind7-bad: an ingress that ignores mb_kind 7 passed"; exit 1; fi
+	@grep -m1 'BENCH FAIL.*mb_kind 7' $(NONREF_DIR)/logs/bench_kind7_bad.log \
+		|| { grep -m1 'BENCH FAIL' $(NONREF_DIR)/logs/bench_kind7_bad.log; echo "nonref-bench-kind7-bad: failed for another reason"; exit 1; }
+	@echo "nonref-bench-kind7-bad: the changed ingress fails the mb_kind 7 check, as it must"
+
+# copies of the patched packer with one slice-size fault each must fail the nonref run at the picture
+# that holds the edge: an MTU read without bit 0 (picture 11, P(6) = MTU 513), a commit at P(n) = MTU + 1
+# (picture 12), and a bound that takes an empty accumulator for a full word (picture 13, B = 4,096)
+define nonref_edge_bad
+	mkdir -p $(NONREF_DIR)/edge_bad_$(1)
+	sed $(NONREF_EDGE_$(1)) $(NONREF_DIR)/rtl/vlc_packer.sv > $(NONREF_DIR)/edge_bad_$(1)/vlc_packer.sv
+	@! cmp -s $(NONREF_DIR)/rtl/vlc_packer.sv $(NONREF_DIR)/edge_bad_$(1)/vlc_packer.sv \
+		|| { echo "nonref-bench-edges-bad: no line to change for $(1)"; exit 1; }
+	@if (cd $(NONREF_DIR) && $(SIMULATE) $(subst rtl/vlc_packer.sv,edge_bad_$(1)/vlc_packer.sv,$(RTL_FILES)) \
+		$(NONREF_MACROS) $(NONREF_BENCH_FILES) --top babbler_vlc_tb +test=nonref > logs/bench_edge_bad_$(1).log 2>&1); then \
+		echo "nonref-bench-edges-bad: the packer with $(1) passed"; exit 1; fi
+	@grep -m1 'BENCH FAIL.*$(2)' $(NONREF_DIR)/logs/bench_edge_bad_$(1).log \
+		|| { grep -m1 'BENCH FAIL' $(NONREF_DIR)/logs/bench_edge_bad_$(1).log; \
+		echo "nonref-bench-edges-bad: $(1) failed for another reason"; exit 1; }
+endef
+
+NONREF_EDGE_even_mtu := "s/size_room <= {3'b000, mtu}/size_room <= {3'b000, mtu[11:1], 1'b0}/"
+NONREF_EDGE_mtu_plus_one := "s/size_room <= {3'b000, mtu}/size_room <= {3'b000, mtu} + 15'd1/"
+NONREF_EDGE_empty_word := "s/tail_fill = {1'b0, acc_bits} + tail_bits;/tail_fill = {1'b0, acc_bits} + tail_bits + (acc_bits == 6'd0 ? 7'd64 : 7'd0);/; \
+	s/{2'b00, slice_words, 3'b000}/{2'b00, slice_words - 10'(acc_bits == 6'd0), 3'b000}/"
+
+nonref-bench-edges-bad: $(NONREF_DIR)/tests/cases/nonref/nal.hex
+	$(call nonref_edge_bad,even_mtu,picture 11)
+	$(call nonref_edge_bad,mtu_plus_one,picture 12)
+	$(call nonref_edge_bad,empty_word,picture 13)
+	@echo "nonref-bench-edges-bad: each changed packer fails at its own edge, as it must"
 
 # the NAL writer alone: header byte for every tag and slice_type, first_mb_in_slice with 0 to 16 leading zeros
 NONREF_HEADER_CHECK = cd $(NONREF_DIR) && $(SIMULATE) $(1) $(CURDIR)/eco/nonref/nal_header_check.sv --top nal_header_check

@@ -91,6 +91,66 @@ diff -ruN a/model/content.py b/model/content.py
      return pictures
  
  
+@@ -129,7 +135,7 @@
+ 
+ 
+ class Generator:
+-    def __init__(self, seed, width, height, pictures, planner, sizes=None):
++    def __init__(self, seed, width, height, pictures, planner, sizes=None, sources=None):
+         self.seed = seed
+         self.width = width
+         self.height = height
+@@ -138,6 +144,11 @@
+         self.sizes = sizes or [(width, height)] * len(pictures)
+         self.plans = {}
+         self.versions = {}
++        # a picture listed here takes the content of another, for two codings of the same macroblocks
++        self.sources = sources or {}
++
++    def source_of(self, picture_index):
++        return self.sources.get(picture_index, picture_index)
+ 
+     def width_of(self, picture_index):
+         return self.sizes[picture_index][0]
+@@ -154,9 +165,9 @@
+         return self.plans[(picture_index, addr)]
+ 
+     def make_plan(self, picture_index, addr):
+-        rng = rng_for(self.seed, 'plan', picture_index, addr)
++        rng = rng_for(self.seed, 'plan', self.source_of(picture_index), addr)
+         plan = {'qp': 26, 'profile': 'light', 'mode_match': 0.4, 'skip': 'pred', 'junk': False}
+-        plan.update(self.planner(rng, picture_index, addr, self.pictures[picture_index]))
++        plan.update(self.planner(rng, self.source_of(picture_index), addr, self.pictures[picture_index]))
+         kind = plan['kind']
+         picture = self.pictures[picture_index]
+         if not picture.p_picture and not is_intra(kind):
+@@ -180,7 +191,7 @@
+         return plan
+ 
+     def motion_field(self, rng, picture_index, addr, count, plan):
+-        base = rng_for(self.seed, 'motion', picture_index)
++        base = rng_for(self.seed, 'motion', self.source_of(picture_index))
+         base_x, base_y = base.randint(-64, 64), base.randint(-32, 32)
+         spread = plan.get('spread', 8)
+         vectors = []
+@@ -226,7 +237,7 @@
+         return Macroblock(addr=addr, kind=plan['kind'], qp=plan['qp'], cbp_luma=cbp_luma, cbp_chroma=cbp_chroma)
+ 
+     def make_intra(self, picture_index, addr, version_pattern, plan, ctx, starts):
+-        rng = rng_for(self.seed, picture_index, addr, version_pattern)
++        rng = rng_for(self.seed, self.source_of(picture_index), addr, version_pattern)
+         mb = self.new_macroblock(addr, plan)
+         mb.pattern = version_pattern
+         neighbours = available_neighbours(addr, self.width_of(picture_index), starts[0])
+@@ -250,7 +261,7 @@
+         return mb
+ 
+     def make_inter(self, picture_index, addr, plan, ctx, start):
+-        rng = rng_for(self.seed, picture_index, addr, EVERY_PATTERN)
++        rng = rng_for(self.seed, self.source_of(picture_index), addr, EVERY_PATTERN)
+         mb = self.new_macroblock(addr, plan)
+         if mb.kind == P_SKIP:
+             neighbours = available_neighbours(addr, self.width_of(picture_index), start)
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
@@ -101,27 +161,63 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  import os
  import sys
  import time
-@@ -490,6 +491,61 @@
+@@ -18,7 +19,7 @@
+ class Case:
+     # settings: per picture, width, height and mtu that differ from the case's, apply and hold (testbench)
+     def __init__(self, name, width, height, mtu, kinds, seed, planner, redo_latency, in_gap_pct, out_stall_pct,
+-                 settings=None, extra=None):
++                 settings=None, extra=None, sources=None):
+         self.name = name
+         self.width = width
+         self.height = height
+@@ -31,6 +32,7 @@
+         self.out_stall_pct = out_stall_pct
+         self.settings = settings or [{} for _ in self.pictures]
+         self.extra = extra or {}
++        self.sources = sources or {}
+ 
+     def size(self, index):
+         return self.settings[index].get('width', self.width), self.settings[index].get('height', self.height)
+@@ -43,7 +45,7 @@
+ 
+     def run(self, only=None):
+         generator = Generator(self.seed, self.width, self.height, self.pictures, self.planner,
+-                              [self.size(index) for index in range(len(self.pictures))])
++                              [self.size(index) for index in range(len(self.pictures))], self.sources)
+         result = Result()
+         for index, picture in enumerate(self.pictures):
+             if only is None or index in only:
+@@ -490,6 +492,100 @@
                     7: [(1, False), (2, True), (3, False)], 8: [(1, True), (2, False), (3, True)]}
  
  
 +# nonref: non-reference P pictures, one slice ending exactly at the MTU that a reference picture
-+# with the same content closes earlier, and non_ref set in an I and an IDR picture, where it is ignored
++# with the same content closes earlier, and non_ref set in an I and an IDR picture, where it is ignored.
++# Pictures 11 to 14 hold the edges of the slice-size rule with the shorter header: P(6) at MTU 513 and
++# one above it, and a reference and a non-reference coding of the same macroblocks at MTU 515 whose
++# slice ends on a word in the reference one, so that the bit less leaves it one word shorter.
 +
-+NONREF_CAP = 2819
++NONREF_CAPS = {1: 2819, 11: 2871, 12: 2339, 13: 2635}
++NONREF_MTUS = {11: 513, 12: 513, 13: 515, 14: 515}
 +
 +
-+def nonref_case(exact_cap=NONREF_CAP, twin=False):
++def nonref_case(caps=None, twin=()):
++    caps = {**NONREF_CAPS, **(caps or {})}
++
 +    def planner(rng, picture_index, addr, picture):
-+        if picture_index == 1 and addr < 8:
++        if picture_index in caps and addr < 8:
 +            zero = [(0, 0)] * 4
-+            if addr < 3:
++            if addr < 3 and picture_index == 1:
 +                return {'kind': P16X16, 'qp': 28, 'profile': 'light', 'mvs': zero, 'cbp': (1, 0),
 +                        'block_profiles': {0: 'ep'}}
++            if addr == 5 and picture_index == 12:
++                # keeps macroblock 6 under the Annex A limit
++                return {'kind': P16X16, 'qp': 28, 'profile': 'heavy', 'cap': 1000, 'mvs': zero}
 +            if addr < 6:
 +                return {'kind': P16X16, 'qp': 28, 'profile': 'light', 'mvs': zero}
 +            if addr == 6:
-+                return {'kind': P16X16, 'qp': 28, 'profile': 'heavy', 'cap': exact_cap, 'tolerance': 0, 'mvs': zero}
++                return {'kind': P16X16, 'qp': 28, 'profile': 'heavy', 'cap': caps[picture_index], 'tolerance': 0,
++                        'mvs': zero}
 +            return {'kind': I16, 'qp': 28, 'profile': 'heavy', 'cap': 3100}
 +        roll = rng.random()
 +        if not picture.p_picture:
@@ -134,36 +230,65 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +            return {'kind': P_SKIP, 'skip': rng.choice(('pred', 'pred', 'off'))}
 +        return light(rng, INTER_KINDS + (I_NXN,), profile='medium')
 +
-+    kinds = [(0, 'I'), (0, 'P' if twin else 'p'), (0, 'P'), (0, 'p'), (0, 'p'), (0, 'i'), (0, 'p'),
-+             (1, 'i'), (1, 'p'), (1, 'P'), (1, 'p')]
-+    return Case('nonref', 8, 6, 512, kinds, 97, planner, redo_latency=90, in_gap_pct=5, out_stall_pct=10)
++    kinds = [(0, 'I'), (0, 'p'), (0, 'P'), (0, 'p'), (0, 'p'), (0, 'i'), (0, 'p'),
++             (1, 'i'), (1, 'p'), (1, 'P'), (1, 'p'), (1, 'p'), (1, 'p'), (1, 'P'), (1, 'p')]
++    # a twin codes the listed pictures as reference pictures, one bit longer in every slice header
++    kinds = [(stream, kind.upper() if index in twin else kind) for index, (stream, kind) in enumerate(kinds)]
++    settings = [{'mtu': NONREF_MTUS[index]} if index in NONREF_MTUS else {} for index in range(len(kinds))]
++    case = Case('nonref', 8, 6, 512, kinds, 97, planner, redo_latency=90, in_gap_pct=5, out_stall_pct=10,
++                settings=settings, sources={14: 13})
++    case.caps = caps
++    return case
 +
 +
-+def twin_closes(exact_cap):
-+    # picture 1 coded as a reference picture, one bit longer in every slice header
-+    _, result = nonref_case(exact_cap, twin=True).run(only=[1])
-+    return any(attempt.picture == 1 and attempt.addr == 6 and not attempt.commit for attempt in result.trace)
++def attempts_at(result, picture_index, addr):
++    return [attempt for attempt in result.trace if attempt.picture == picture_index and attempt.addr == addr]
++
++
++def twin_closes(picture_index, caps):
++    _, result = nonref_case(caps, twin=(picture_index,)).run(only=[picture_index])
++    return not attempts_at(result, picture_index, 6)[0].commit
++
++
++def nonref_edge(result, picture_index, caps):
++    mtu = NONREF_MTUS.get(picture_index, 512)
++    if picture_index in (1, 11):
++        return exact_slice(result, picture_index, 6, mtu) and twin_closes(picture_index, caps)
++    first = attempts_at(result, picture_index, 6)[0]
++    if picture_index == 12:
++        return not first.first and first.size == mtu + 1 and not first.commit
++    twin = attempts_at(result, 14, 6)[0]
++    return (first.commit and first.bits % 64 == 0 and twin.bits == first.bits - 1 and twin.words == first.words - 1
++            and not twin.commit)
 +
 +
 +def search_nonref():
 +    case = nonref_case()
-+    _, result = case.run(only=[1])
-+    if exact_slice(result, 1, 6, 512) and twin_closes(NONREF_CAP):
++    _, result = case.run(only=[1, 11, 12, 13, 14])
++    missing = [index for index in NONREF_CAPS if not nonref_edge(result, index, NONREF_CAPS)]
++    if not missing:
 +        return case
-+    _, result = nonref_case(64).run(only=[1])
-+    estimate = 8 * (512 - size_before(result, 1, 6))
-+    for cap in outward(estimate, 400):
-+        _, result = nonref_case(cap).run(only=[1])
-+        if exact_slice(result, 1, 6, 512) and twin_closes(cap):
-+            print(f'nonref: content found with cap {cap}, faster if NONREF_CAP holds it', file=sys.stderr)
-+            return nonref_case(cap)
-+    raise RuntimeError('no content found that ends a non-reference slice exactly at the MTU')
++    caps = dict(NONREF_CAPS)
++    for index in missing:
++        only = [index, 14] if index == 13 else [index]
++        _, result = nonref_case({index: 64}).run(only=only)
++        goal = 8 * (NONREF_MTUS.get(index, 512) - size_before(result, index, 6)) if index != 13 else \
++            4096 - next(a.bits for a in attempts_at(result, index, 5) if a.commit)
++        for cap in outward(goal, 150):
++            _, result = nonref_case({index: cap}).run(only=only)
++            if nonref_edge(result, index, {index: cap}):
++                caps[index] = cap
++                break
++        else:
++            raise RuntimeError(f'nonref: no content found for the slice-size edge of picture {index}')
++    print(f'nonref: content found with caps {caps}, faster if NONREF_CAPS holds them', file=sys.stderr)
++    return nonref_case(caps)
 +
 +
  CASES = {
      'workload': workload_case,
      'syntax': syntax_case,
-@@ -499,6 +555,7 @@
+@@ -499,6 +595,7 @@
      'wide': wide_case,
      'narrow': narrow_case,
      'boundary': boundary_case,
@@ -171,12 +296,13 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  }
  
  
-@@ -552,6 +609,19 @@
+@@ -552,6 +649,20 @@
          changes = sum(case.size(index) != case.size(index - 1) or case.mtu_of(index) != case.mtu_of(index - 1)
                        for index in range(1, len(case.pictures)))
          require(changes >= 16, f'boundary: only {changes} configuration changes')
 +    if case.name == 'nonref':
-+        require(exact_slice(result, 1, 6, case.mtu), 'nonref: no non-reference slice ends exactly at the MTU')
++        for index in NONREF_CAPS:
++            require(nonref_edge(result, index, case.caps), f'nonref: picture {index} lacks its slice-size edge')
 +        headers = collections.defaultdict(set)
 +        for nal in result.nal_units:
 +            headers[nal.picture_index].add(nal.payload[0])

@@ -476,7 +476,15 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
          if (nal_last[l]) begin
            unit++;
            first = next;
-@@ -589,6 +651,27 @@
+@@ -529,6 +591,7 @@
+   int pause_index = -1;
+   bit at_gate = 1'b0;
+   bit raw_beat = 1'b0;
++  bit kind7_checked = 1'b0;
+   bit rewind_at_reset = 1'b0;
+   bit raw_sent = 1'b0;
+   bit raw_header[$];
+@@ -589,6 +652,27 @@
    longint beats_out = 0;
    int free_mtu = 0;
  
@@ -504,7 +512,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
    function automatic bit all_sent();
      return send_index >= schedule.size();
    endfunction
-@@ -642,6 +725,7 @@
+@@ -642,6 +726,7 @@
      history_slice.push_back(offer_slice);
      history_intra.push_back(offer_intra);
      headers_taken++;
@@ -512,7 +520,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
      if (history_mb.size() > HISTORY) begin
        void'(history_index.pop_front());
        void'(history_mb.pop_front());
-@@ -713,6 +797,8 @@
+@@ -713,6 +798,8 @@
        offer_slice = assumed_start;
        offer_intra = data[34:32] <= 3'd1;
        offer_pic_start = data[35];
@@ -521,7 +529,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
      end
      q_valid <= 1'b1;
      q_header <= beat_header[beat];
-@@ -907,6 +993,154 @@
+@@ -907,6 +994,154 @@
      return hold_cycles <= 5000;
    endfunction
  
@@ -676,7 +684,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
    // AXI4-Stream sink
    task automatic take_beat();
      int line;
-@@ -929,11 +1163,29 @@
+@@ -929,11 +1164,29 @@
          fail($sformatf("unexpected AXI4-Stream beat: dest %h last %b keep %h data %h", m_axis_tdest, m_axis_tlast, m_axis_tkeep, m_axis_tdata));
        unit_exempt = !unit_free && nal_unit_single[nal_first[picture_at(expect_index)] + expect_line];
        unit_mtu = unit_free ? free_mtu : pic_mtu[picture_at(expect_index)];
@@ -708,7 +716,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
  
      if (unit_free) begin
        assert (unit_bytes <= free_mtu)
-@@ -953,6 +1205,7 @@
+@@ -953,6 +1206,7 @@
                         line + 1, nal_picture[line], nal_dest[line], nal_last[line], nal_keep[line], nal_data[line],
                         m_axis_tdest, m_axis_tlast, m_axis_tkeep, m_axis_tdata));
        expect_line++;
@@ -716,15 +724,17 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
      end
  
      if (m_axis_tlast) begin
-@@ -1175,6 +1428,7 @@
+@@ -1175,6 +1429,9 @@
               schedule.size(), beats_accepted, units_out, redo_taken, stale_seen, cycle);
      $display("stats: %0d barrier waits, %0d late re-requests, %0d held transfers, %0d settings written, %0d during a load, %0d core resets, %0d register port resets",
               barrier_waits, late_rerequests, holds_met, settings_written, loads_caught, core_resets, sys_resets);
 +    $display("stats: %0d slice headers checked", headers_checked);
++    if (test_name == "regs" && !kind7_checked) fail("regs: the record with mb_kind 7 was not sent");
++    if (kind7_checked) $display("stats: record with mb_kind 7 dropped with format_err, its block beat as well");
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -1424,6 +1678,7 @@
+@@ -1424,6 +1681,7 @@
        fail($sformatf("%0d notices or re-requests held while the next picture was offered, the case holds %0d pictures", holds_met, holds_needed));
      if (late_min >= 0 && late_rerequests < late_min)
        fail($sformatf("%0d re-requests after their picture's last beat, the case needs %0d", late_rerequests, late_min));
@@ -732,7 +742,57 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
      if (test_name == "workload") report_window();
    endtask
  
-@@ -2125,14 +2380,25 @@
+@@ -1861,6 +2119,49 @@
+     reg_expect(ADDR_STATUS, 32'd4, "STATUS after core reset");
+     reg_write(ADDR_STATUS, 32'd4);
+     reg_expect(ADDR_STATUS, 32'd0, "STATUS after clearing format_err");
++    run_kind7();
++  endtask
++
++  // A record with mb_kind 7 is dropped without an error while the ingress waits for a picture start.
++  // Where a record is due it sets format_err and is neither coded nor counted, and so is every block
++  // beat after it, while the next record is taken as usual.
++  task automatic run_kind7();
++    logic [31:0] committed;
++    logic [31:0] recount;
++    logic [255:0] kind7 = idr_record(1, 6'd0);
++    kind7[34:32] = 3'd7;
++    reg_read(ADDR_MB_COUNT, committed);
++
++    send_raw('{1'b1}, '{kind7});
++    reg_expect(ADDR_STATUS, 32'd0, "STATUS after a record with mb_kind 7 before the picture start");
++
++    send_raw('{1'b1, 1'b1}, '{idr_record(0, 6'd0), kind7});
++    reg_expect(ADDR_STATUS, 32'd4, "STATUS after a record with mb_kind 7");
++    reg_expect(ADDR_MB_COUNT, committed + 1, "MB_COUNT after a record with mb_kind 7");
++    reg_write(ADDR_STATUS, 32'd4);
++
++    send_raw('{1'b0}, '{{16{16'h0001}}});
++    reg_expect(ADDR_STATUS, 32'd4, "STATUS after a block beat behind a record with mb_kind 7");
++    reg_write(ADDR_STATUS, 32'd4);
++
++    send_raw('{1'b1}, '{idr_record(1, 6'd0)});
++    reg_read(ADDR_MB_COUNT, recount);
++    if (recount !== committed + 2) fail($sformatf("MB_COUNT %0d after the record behind mb_kind 7, expected %0d", recount, committed + 2));
++    reg_expect(ADDR_STATUS, 32'd0, "STATUS after the record behind mb_kind 7");
++    core_reset_pulse(8);
++    repeat (30) @(negedge sys_clk);
++    reg_expect(ADDR_STATUS, 32'd0, "STATUS after core reset");
++    kind7_checked = 1'b1;
++  endtask
++
++  task automatic send_raw(input bit headers[$], input logic [255:0] beats[$]);
++    raw_header = headers;
++    raw_data = beats;
++    raw_sent = 1'b0;
++    raw_beat = 1'b1;
++    while (!raw_sent) @(posedge clk);
++    raw_beat = 1'b0;
++    repeat (30) @(negedge sys_clk);
+   endtask
+ 
+   // an IDR picture's first record: I_NxN, QP 26, luma pattern 15, every Intra4x4PredMode DC
+@@ -2125,14 +2426,25 @@
        end
        default: case_name = test_name;
      endcase
@@ -761,7 +821,7 @@ diff -ruN a/tb/babbler_vlc_tb.sv b/tb/babbler_vlc_tb.sv
      check_case();
      if (test_name == "core_reset") redo_stall_pct = 20;
      if (test_name == "stress") begin
-@@ -2159,8 +2425,9 @@
+@@ -2159,8 +2471,9 @@
      foreach (header_cycle[i]) header_cycle[i] = 0;
      gate_closed = new[schedule.size()];
      foreach (gate_closed[i]) gate_closed[i] = 1'b0;
