@@ -30,6 +30,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - stale
       - ``+test=stale``
       - stale
+@@ -104,9 +108,9 @@
+      - syntax
+      - reset values, clamps, read-only and unmapped addresses,
+        back-to-back accesses, an ``APPLY`` during a load, write-one-to-clear
+-       of ``STATUS``, ``format_err`` from a block beat where a record is due
+-       and from a record where a block is due, then the write-one-to-clear
+-       sweep
++       of ``STATUS``, ``format_err`` from a block beat where a record is due,
++       from a record where a block is due and from a record with
++       ``mb_kind`` 7, then the write-one-to-clear sweep
+    * - boundary
+      - ``+test=boundary``
+      - boundary
 @@ -117,9 +121,14 @@
       - ``+test=status_clear``
       - syntax
@@ -86,7 +99,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Test mode
  ---------
-@@ -348,6 +370,154 @@
+@@ -348,6 +370,243 @@
  
    BENCH FAIL STATUS 000 after an event and a write-one-to-clear of bits 100 at one edge (test status_clear, case syntax, cycle 10177)
  
@@ -108,13 +121,60 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +every run. The quantizer inverts bit 75 in every record without
 +``pic_start``, resent records included, also in every run.
 +
-+The case ``nonref`` holds eleven pictures of 8 x 6 macroblocks at an MTU of
-+512 in two streams. Six of them are non-reference P pictures. In picture 1
++The case ``nonref`` holds fifteen pictures of 8 x 6 macroblocks in two
++streams, at an MTU of 512 unless stated below. Nine of them are
++non-reference P pictures. In picture 1
 +the projected size P(n) of macroblock 6 equals the MTU, so the macroblock
 +commits, while a reference coding of the same macroblocks, one header bit
 +longer, closes the slice before it. The model's case generator searches for
 +that content and fails without it. The I picture 5 and the IDR picture 7 set
-+``non_ref`` and must be coded as reference pictures. A run whose pictures
++``non_ref`` and must be coded as reference pictures. Pictures 11 to 14
++hold the other edges of the slice-size rule with the shorter header, each
++at macroblock 6 of its first slice:
++
++.. list-table::
++   :header-rows: 1
++
++   * - picture
++     - kind
++     - MTU
++     - B
++     - W
++     - P(6)
++     - decision
++   * - 11
++     - non-reference P
++     - 513
++     - 4,071
++     - 63
++     - 513
++     - commits (a reference coding closes)
++   * - 12
++     - non-reference P
++     - 513
++     - 4,072
++     - 63
++     - 514
++     - closes
++   * - 13
++     - reference P
++     - 515
++     - 4,096
++     - 64
++     - 515
++     - commits
++   * - 14
++     - non-reference P, the macroblocks of 13
++     - 515
++     - 4,095
++     - 63
++     - 517
++     - closes
++
++In picture 14 the bit less leaves the slice one word short, so the bound
++on the bytes after word W grows and the slice closes where the reference
++coding of picture 13 commits. The generator checks each row and searches
++the content of macroblock 6 when one fails. A run whose pictures
 +set ``non_ref`` fails at its end unless it has compared:
 +
 +* a unit with the header byte 0x01,
@@ -226,17 +286,59 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``non_ref`` in IDR pictures as well passed ``nonref``, since it still wrote
 +0x65 and both marking flags there, and no port showed the change.
 +
-+Some cases are left out. Of the boundary cases in *Review of the
-+non-reference P picture change*, case 2, the vectors hold only P(n) equal to
-+the MTU in a non-reference picture whose reference coding closes. P(n) one
-+above the MTU in a non-reference picture, and the pair in which the shorter
-+header moves B below a word boundary, need content that the model does not
-+search for, and P(n) of a macroblock that closes a slice never appears at
-+the ports, so the bench cannot build them. The slice data of a
-+non-reference picture is compared with the model's coding and not with a
-+reference coding of the same picture by the block. Alternating pictures at
-+a waiting picture start (case 4) are covered only as far as the pictures of
-+``nonref`` alternate, and units at macroblock 65,535 (case 8) are not run.
++The ``regs`` run also sends a record with ``mb_kind`` 7, once while the
++ingress waits for a picture start after a core reset and once after the
++first record of a picture. The first must leave ``STATUS`` at 0. The
++second must set ``STATUS.format_err`` and leave ``MB_COUNT`` as it was,
++a block beat after it must set ``format_err`` again, and the next record
++must be counted. A core reset then ends the undefined stream.
++
++With commit 4567e01, ``make nonref-bench`` ran all fourteen runs in the
++simulator and every run passed. ``nonref`` compared 216 units (127 with
++0x01, 56 with 0x61, 33 with 0x65) and ``mtu_edges`` 267, and ``workload``
++printed ``FIGURE mb_window_cycles 29989``. Built in Verilator by the
++sign-off, the twelve runs took 17.3 s one after another, ``mtu_edges``
++2.8 s and ``workload`` 3.2 s for 136,288 cycles. These runs failed as they
++must, each at its own check:
++
++.. list-table::
++   :header-rows: 1
++
++   * - design
++     - run
++     - first failing line
++   * - packer that reads the MTU without bit 0
++     - ``nonref``
++     - ``q_redo mismatch (redo.hex line 148, picture 11): expected 1 1 0007
++       0007, got 0 1 0006 0006`` (cycle 60103)
++   * - packer that commits at P(n) = MTU + 1
++     - ``nonref``
++     - ``q_redo mismatch (redo.hex line 162, picture 12): expected 0 1 0006
++       0006, got 1 1 0007 0007`` (cycle 65564)
++   * - packer that takes an empty accumulator for a full word
++     - ``nonref``
++     - ``q_redo mismatch (redo.hex line 177, picture 13): expected 1 1 0007
++       0007, got 0 1 0006 0006`` (cycle 70847)
++   * - ingress that takes a record with ``mb_kind`` 7 as any other
++     - ``regs``
++     - ``STATUS after a record with mb_kind 7: register 0010 expected
++       00000004, got 00000000`` (cycle 35611)
++
++``make nonref-bench-edges-bad`` and ``make nonref-bench-kind7-bad`` make
++these copies from the patched RTL and pass only on these failures. A slice
++size rule that counts the long header in non-reference pictures fails
++first at picture 1, as in ``nonref-bench-bad``.
++
++Some cases are left out. The slice data of a non-reference picture is
++compared with the model's coding and not with a reference coding of the
++same picture by the block. Alternating pictures at a waiting picture start
++(case 4) are covered only as far as the pictures of ``nonref`` alternate.
++Units at macroblock 65,535 (case 8) are not run in a whole picture, which
++would hold 65,536 macroblocks. At the 43,000 cycles per second that the
++Verilator build reached in ``workload``, its roughly 16 million cycles
++would take about six minutes, against 17 s for the twelve runs today, and
++the model, which wrote the 720 macroblocks of ``nonref`` in 18.5 s, would
++need about half an hour to write the case.
 +
  Limits
  ------
