@@ -121,8 +121,8 @@ the bit. Its unit checks cover the non-reference slice header, the header
 byte for four combinations of the picture fields, and bit 75 in a packed
 record.
 
-The case ``nonref`` has 8 x 6 macroblocks at an ``MTU`` of 512 and eleven
-pictures in two streams:
+The case ``nonref`` has 8 x 6 macroblocks and fifteen pictures in two
+streams, at an ``MTU`` of 512 except in pictures 11 to 14:
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +211,34 @@ pictures in two streams:
      - 2
      - 6
      - 0x01
+   * - 11
+     - 1
+     - P
+     - 1
+     - 2
+     - 8
+     - 0x01
+   * - 12
+     - 1
+     - P
+     - 1
+     - 2
+     - 10
+     - 0x01
+   * - 13
+     - 1
+     - P
+     - 0
+     - 2
+     - 12
+     - 0x61
+   * - 14
+     - 1
+     - P
+     - 1
+     - 3
+     - 14
+     - 0x01
 
 The pictures are numbered by the header byte, as *BABBLER-VLC interface*,
 section Header record, requires of the encoder core, so the streams that
@@ -220,9 +248,49 @@ commits, while a reference coding of the same macroblocks, one header bit
 longer, closes the slice before it. The case generator searches for that
 content and fails without it. It also fails unless every picture has the
 header byte of the table, ``non_ref`` is set in an I and in an IDR
-picture, and the non-reference pictures hold at least 20 closes. As
-written at commit 2f68cee, the case has 528 macroblocks, 158 slices, 147
-closes and 90 re-requests (run record *Non-reference P pictures: runs*).
+picture, and the non-reference pictures hold at least 20 closes.
+
+Pictures 11 to 14 hold the other edges of the slice-size rule with the
+shorter header, all at macroblock 6 of the first slice. Picture 14 has the
+macroblocks of picture 13, so the two are a reference and a non-reference
+coding of the same content. The generator fails unless each row holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - ``MTU``
+     - B
+     - W
+     - P(6)
+     - decision
+   * - 11
+     - 513
+     - 4,071
+     - 63
+     - 513
+     - commit, while a reference coding closes
+   * - 12
+     - 513
+     - 4,072
+     - 63
+     - 514
+     - close
+   * - 13 (reference)
+     - 515
+     - 4,096
+     - 64
+     - 515
+     - commit
+   * - 14
+     - 515
+     - 4,095
+     - 63
+     - 517
+     - close
+
+As written at commit 4567e01, the case has 720 macroblocks, 216 slices,
+201 closes and 110 re-requests.
 
 The release 1.1 testbench adds these checks:
 
@@ -239,6 +307,11 @@ The release 1.1 testbench adds these checks:
   one opened by a re-request in the same non-reference picture, a record
   without ``pic_start`` in a non-reference picture, and units of an IDR
   and of an I picture with ``non_ref`` set.
+* In ``regs``, a record with ``mb_kind`` 7 sent while the block waits for a
+  picture start leaves ``STATUS`` at 0. Sent after the first record of a
+  picture, it sets ``STATUS.format_err`` and leaves ``MB_COUNT`` unchanged,
+  a block beat after it sets ``format_err`` again, and the next record is
+  counted.
 
 The first three checks act in every run. In ``regs``, the units that are
 not compared with ``nal.hex`` are only held to one of the three header
@@ -260,20 +333,38 @@ macroblock 6 of picture 1. At commit 2f68cee,
 ``make nonref-conformance-bad`` made the decoder reject a stream with 0x61
 in the non-reference pictures.
 
+With the patches of commit 4567e01, ``make nonref-bench`` ran the fourteen
+runs in the simulator on the patched RTL and every run passed. ``workload``
+measured 29,989 cycles for the slowest window of 128 macroblocks, as in
+release 1.0.1. ``make nonref-conformance`` decoded the case, and ``make
+nonref-check-vectors`` found the released cases unchanged. At commit
+eb4753e, ``signoff run signoff/babbler_vlc_nonref.toml --only
+lock,design,bench -j 4`` gave PASS in lock, design and bench (16 of 16
+items) with ``bench_mb_window_cycles`` 29,989. Its other checks were not
+run.
+
+The new checks were seen to fail at commit 4567e01 on copies of the patched
+RTL with one fault each. ``make nonref-bench-edges-bad`` stops the
+``nonref`` run at picture 11 with a packer that reads the ``MTU`` without
+bit 0, at picture 12 with one that commits at P(n) = ``MTU`` + 1, and at
+picture 13 with one that takes an empty accumulator for a full word.
+``make nonref-bench-kind7-bad`` stops ``regs`` at the ``STATUS`` read after
+the record with ``mb_kind`` 7 when the ingress takes that record as any
+other. A slice-size rule that counts the long header in non-reference
+pictures already fails at picture 1, as ``make nonref-bench-bad`` showed
+again on the release 1.0.1 RTL at that commit.
+
 These points are not covered:
 
-* P(n) one byte above the ``MTU`` in a non-reference picture, and the pair
-  of codings in which the shorter header moves B below a word boundary.
-  The model does not search for that content, and P(n) of a macroblock
-  that closes its slice is not seen at the ports.
 * Slices at first_mb_in_slice 65,535. The header byte for 0 to 16 leading
   zeros is checked on the NAL writer alone (``make nonref-header-check``),
-  not in a whole picture.
+  not in a whole picture. Such a picture has 65,536 macroblocks and about
+  16 million cycles. The Verilator build ran ``workload`` at about 43,000
+  cycles per second, so the picture would take about six minutes against
+  17 s for the twelve sign-off runs, and the model would need about half
+  an hour to write it.
 * Pictures that alternate ``non_ref`` while the next picture start waits
   at the port, beyond what the pictures of ``nonref`` give.
 * A record with both ``idr`` and ``p_picture`` set.
 * A block that also loads ``non_ref`` in IDR pictures passes the
   testbench, because it still writes 0x65 and both marking flags there.
-* A record with ``mb_kind`` 7. No run sends one, and its effect as stated
-  in *BABBLER-VLC interface*, section Block order, is read from the RTL of
-  release 1.0.1.
