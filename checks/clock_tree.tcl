@@ -143,6 +143,25 @@ proc main {} {
         puts "clocks: ideal, the layout has no clock tree"
     }
 
+    # registers that match a pattern of CLOCK_REGISTERS are reported on their own; a pattern must match
+    foreach clock $::clocks {
+        set ::registers($clock) {}
+    }
+    if {[info exists ::env(CLOCK_REGISTERS)]} {
+        foreach pattern $::env(CLOCK_REGISTERS) {
+            set found 0
+            foreach clock $::clocks {
+                foreach name [dict keys $pins($clock) $pattern] {
+                    lappend ::registers($clock) $name
+                    set found 1
+                }
+            }
+            if {!$found} {
+                fail "no register of $::clocks matches $pattern"
+            }
+        }
+    }
+
     set misses {}
     foreach clock $::clocks {
         set times {}
@@ -170,6 +189,10 @@ proc main {} {
             puts "  earliest $early_name, latest $late_name"
         }
         puts "  skew [figure $skew] ps (limit $::skew_limit)"
+        foreach name $::registers($clock) {
+            set time [dict get $times $name]
+            puts "  register $name: [figure $time] ps, [figure [expr {$time - $mean}]] ps from the mean"
+        }
         if {$late > $::insertion_limit} {
             lappend misses "$clock insertion [figure $late] ps at $late_name"
         }

@@ -38,7 +38,7 @@ nonref-build:
 check-own-nonref:
 	@$(MAKE) --no-print-directory check-own CHECK_DIR=$(NONREF_CHECKS) CHECK_NETLIST=$(NONREF_LAYOUT)/final.v \
 		CHECK_DEF=$(NONREF_LAYOUT)/final.def CHECK_RTL="$(addprefix $(NONREF_DIR)/,$(RTL_FILES))" \
-		RESET_NETLIST=$(NONREF_LAYOUT)/final.v
+		RESET_NETLIST=$(NONREF_LAYOUT)/final.v CLOCK_REGISTERS="u_header.info_non_ref*"
 
 # what moved in the models from release 1.0.1 to the ECO, at the comparison's 0 ps transitions
 views-nonref-diff:
