@@ -269,7 +269,9 @@ The faults:
        (older than the change).
      - low
      - The interface states the released behaviour.
-     - none yet: no run sends ``mb_kind`` 7
+     - patched bench from eb4753e: ``regs`` sends a record with
+       ``mb_kind`` 7 before a picture start and after a picture's first
+       record, and reads ``STATUS`` and ``MB_COUNT``
    * - N5
      - The parameter set table does not fix
        bottom_field_pic_order_in_frame_present_flag, which the Baseline
