@@ -14,3 +14,18 @@ babbler_vlc,setup_slack_ns,0.05373
 babbler_vlc,synth_cells,83031
 babbler_vlc,timed_endpoints,110607
 babbler_vlc,wire_length_um,893959
+babbler_vlc_nonref,bench_mb_window_cycles,29989
+babbler_vlc_nonref,cell_area_um2,13828.4
+babbler_vlc_nonref,core_area_um2,67371.3
+babbler_vlc_nonref,core_aspect,1.6
+babbler_vlc_nonref,die_area_um2,69694.7
+babbler_vlc_nonref,excepted_endpoints,254
+babbler_vlc_nonref,exceptions,11
+babbler_vlc_nonref,hold_slack_ns,0.008712
+babbler_vlc_nonref,max_delays_ns,1.021
+babbler_vlc_nonref,period_ns,1.021
+babbler_vlc_nonref,power_mw,163.956
+babbler_vlc_nonref,setup_slack_ns,0.051868
+babbler_vlc_nonref,synth_cells,83419
+babbler_vlc_nonref,timed_endpoints,110613
+babbler_vlc_nonref,wire_length_um,895400
