@@ -315,3 +315,72 @@ the mean arrival of ``clk`` with a quarter of its period each way, and
 cell, the FF model asks for a hold time at ``scan_in[0]`` that the block
 meets only with the flow's ``BUFx4`` in front (run record *Hand-off
 views*), so the chip's scan driver and wire must give that much delay.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.1 with the functional ECO ``nonref``, which lets
+the encoder core mark P pictures as non-reference in bit 75 of the header
+record (*BABBLER-VLC interface*, section Header record). The ECO was made on
+the final layout of release 1.0.1 with every released cell, port and pin
+held, so nothing changes at the chip's boundary. ``make views-nonref``
+fails unless the abstract and the pin table of the ECO layout equal those
+of release 1.0.1 byte for byte, so ``views/babbler_vlc.lef`` and
+``views/babbler_vlc_pins.rst`` serve both releases. The pin order,
+placement, keep-out, supply straps and clock pins above stand unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of release 1.1
+     - file
+     - written by
+   * - GDS
+     - ``build/babbler_vlc_nonref_layout/babbler_vlc.gds``, built
+     - ``make nonref-gds``
+   * - LEF abstract and pin order
+     - ``views/babbler_vlc.lef``, ``views/babbler_vlc_pins.rst``, as
+       release 1.0.1
+     - ``make views-nonref``, compared with release 1.0.1's
+   * - Liberty at SS, TT and FF
+     - ``views_nonref/babbler_vlc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``make views-nonref``, copied by ``make views-nonref-update``
+   * - scan chain order
+     - ``views_nonref/babbler_vlc_chains.rst``
+     - ``make views-nonref``
+
+The Liberty models of release 1.1 keep every pin and arc of release 1.0.1,
+and pass the same comparison with the block under the rule above. At the
+comparison's 0 ps transitions the figures moved by at most 0.19 ps
+(``make views-nonref-diff``, which lists each one, in ``make signoff`` on a
+clean clone of 6987fb3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - figures
+     - moved by 0.05 ps or more
+     - largest moves
+   * - SS
+     - 1,034
+     - 49
+     - ``scan_out[6]`` +0.19 ps, ``q_redo_valid`` and ``q_ready`` late
+       +0.15 ps, ``scan_in[7]`` hold +0.14 ps and setup -0.12 ps
+   * - TT
+     - 1,034
+     - 46
+     - ``scan_out[6]`` +0.14 ps, ``q_ready`` and ``q_redo_valid`` late
+       +0.11 ps
+   * - FF
+     - 1,034
+     - 12
+     - ``q_ready`` and ``q_redo_valid`` late +0.11 ps, ``scan_in[7]`` hold
+       +0.07 ps
+
+A chip that places release 1.1 takes its models from ``views_nonref/``.
+For test, the new register
+``u_header.info_non_ref`` is on chain 8, which now holds 1,012 flops and is
+still inverting, so the chains hold 16,471 flops. The pattern generator
+must take the chain order of ``views_nonref/babbler_vlc_chains.rst`` for
+release 1.1.

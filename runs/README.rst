@@ -190,6 +190,17 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 13,825
      - 96,079
+   * - release 1.1, ECO ``nonref`` on the release 1.0.1 layout, clean clone (``make signoff``)
+     - 2026-12-21
+     - 6987fb3
+     - GDS, sign-off
+     - +38.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,828
+     - 96,108
 
 Records
 -------
@@ -224,10 +235,10 @@ Records
    * - ``views.rst``
      - the hand-off views, their read-back check and the models against the block
    * - ``release.rst``
-     - releases 1.0 and 1.0.1: commands, verdicts and checksums
+     - releases 1.0, 1.0.1 and 1.1: commands, verdicts and checksums
    * - ``eco_nonref.rst``
-     - the layout ECO of non-reference P pictures (release 1.1, in progress) on the release 1.0.1
-       database
+     - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
+       whole sign-off
 
 ``babbler_vlc_placed.png`` is the placed layout of the last run in the table, without wires, and
 ``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit, the SRAMs and the channels

@@ -290,8 +290,8 @@ Open
   the search off the path from ``fifo_rd``, but in the released layout the words reach the queue's
   inputs at up to 841 ps, too late for the search on the write side, and one flag per entry costs
   four registers.
-* Not run on the ECO layout: the whole sign-off, including ``electrical``, ``drc``, ``lvs``,
-  ``gatesim``, ``crossings``, ``structure`` and the remaining goals, the views and the GDS.
+* The whole sign-off, the views and the GDS of the ECO layout were not run at this point; they
+  follow in section Whole sign-off.
 
 Bench of the ECO configuration
 ------------------------------
@@ -302,3 +302,83 @@ of 14, bench 16 of 16, ``bench_mb_window_cycles`` 29,989). An earlier run of the
 files of that commit in the work tree but without the ``+cases`` plusarg in the copy's design file, failed its ``mtu_edges`` run with ``BENCH FAIL cannot
 open tests/cases/nonref/config.txt``, since the bench read the released cases.
 
+
+Whole sign-off
+--------------
+
+A scratch run came first: ``signoff run signoff/babbler_vlc_nonref.toml -j 7`` in a clone of 01e214c,
+on a copy of the ECO layout of bbd1db6 with a GDS streamed from it by hand and without its views.
+Lock, size, structure, design, bench, crossings, equiv, coverage, frozen, placement, lvs, rtl, grid,
+gatesim, power, electrical, parasitics, slack, corners, macros, mutants, drc and ir passed, and
+``rebuilt`` was open for want of the views, when it was stopped after 76 minutes to give its memory
+to the recorded run. ``make views-nonref`` and ``make check-own-nonref`` on the same copy passed; the
+views of that run are the committed ``views_nonref/`` (7721ef0).
+
+The recorded run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of 6987fb3
+(run record *Sign-off*, section Sign-off of release 1.1). It built the ECO again from the release
+1.0.1 database of the same run, and its ``final.def``, ``final.v`` and the patched synthesis came out
+byte for byte as those of bbd1db6. ``babbler_vlc_nonref`` gave SIGNOFF PASS with 30 checks passed and
+``frozen`` judged (6 of 6), and the own checks passed on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off's ``frozen``
+   * - cells added, removed, resized, moved
+     - 41, 12, 30, 0
+   * - nets routed again
+     - 210
+
+Worst slack in sign-off, in ps, release 1.0.1 and the ECO in the same run (estimates on the SRAM
+paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``func``, release
+     - +53.7
+     - +305.0
+     - +32.7
+     - +8.7
+   * - ``func``, ECO
+     - +51.9
+     - +304.9
+     - +32.7
+     - +8.7
+   * - ``shift``, release
+     - +248.3
+     - +526.2
+     - +32.7
+     - +8.7
+   * - ``shift``, ECO
+     - +248.3
+     - +526.3
+     - +32.7
+     - +8.7
+   * - ``capture``, release
+     - +333.9
+     - +526.2
+     - +32.7
+     - +8.7
+   * - ``capture``, ECO
+     - +333.8
+     - +526.3
+     - +32.7
+     - +8.7
+
+The ECO's goals (at most 60 cells added, 20 removed and 300 nets routed again, setup at least 43.7 ps
+and hold at least 8.5 ps) passed in ``goals``. ``equiv`` proved the ECO netlist equal to the patched
+synthesis and ``rtl`` to the patched RTL, with 2 of 53,416 compare points (``u_ingress.store_total[1]``
+and ``[2]``, outside the change) resting on 20,000 random cycles, as in release 1.0.1. The bench ran
+its twelve runs with the pictures of ``nonref`` after ``mtu_edges``, and the mutants, drawn on the
+patched RTL, left the survivors of release 1.0.1 (3, 19 and 109).
+
+Nothing failed in the recorded run. With the scratch run beside the two recorded sign-offs, memory
+reached 46 GB of the machine's 48 GB and 1.8 GB of a swap file added for these runs, so the scratch
+run was stopped before its ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals`` checks had ended.

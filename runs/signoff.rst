@@ -306,3 +306,127 @@ and 10 delay cells, 2.56% of the cell area (limit 10%), no SLVT cell, all 17 sca
 by bit, one capture cycle that 16,408 registers capture as the netlist computes (the 62 fed from the
 other clock not compared), and no control output unknown after reset in the RTL or the synthesized
 netlist.
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit 6987fb3 beside
+the locked limits. It built release 1.0.1 from the RTL, with ``final.def`` and ``final.v`` byte for
+byte as that release records, and its views. On that final layout it then built the ECO ``nonref``
+(``make nonref-build``: the patched sources and case, the patched synthesis, the layout ECO with its
+three repair passes, the GDS and the views, the ECO's synthesis and layout at four threads), and ran
+the whole sign-offs of ``babbler_vlc`` and ``babbler_vlc_nonref`` side by side, each on seven cores of
+its own, then the own checks of both layouts: 113 min 37 s in all (10:07 to 12:01 UTC). The build
+took 21 minutes and the two sign-offs 87 (10:28 to 11:56). For their first 15 minutes a scratch
+sign-off of the same ECO layout was still running beside them, and memory reached 46 GB with 1.8 GB
+in swap; alone the two used at most 41.7 GB. The committed ``runs/signoff.csv`` is
+the file that this run wrote (ca80934).
+
+``babbler_vlc``, in part:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 576 s
+   PASS  lvs          7 of 7 items passed, 2026 s
+   PASS  rtl          7 of 7 items passed, 2272 s
+   PASS  gatesim      24 of 24 items passed, 2480 s
+   PASS  slack        54 of 54 items passed, 3226 s
+   PASS  drc          3 of 3 items passed, 4257 s
+   PASS  mutants      2 of 2 items passed, 4363 s
+   PASS  routing      6 of 6 items passed, 5236 s
+   SIGNOFF PASS babbler_vlc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``babbler_vlc_nonref``, in part:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 245 s
+   PASS  crossings    11 of 11 items passed, 577 s
+   PASS  equiv        6 of 6 items passed, 632 s
+   PASS  frozen       6 of 6 items passed, 1066 s
+           note: placement: frozen.except allows 12 changes
+   PASS  lvs          7 of 7 items passed, 1882 s
+   PASS  gatesim      24 of 24 items passed, 2603 s
+   PASS  rtl          7 of 7 items passed, 2899 s
+           note: not a full proof: 2 of 53416 compare points rest on 20000 random cycles
+           (u_ingress.store_total[1], u_ingress.store_total[2])
+   PASS  electrical   19 of 19 items passed, 3109 s
+   PASS  slack        54 of 54 items passed, 3138 s
+   PASS  mutants      2 of 2 items passed, 4322 s
+   PASS  drc          3 of 3 items passed, 4389 s
+   PASS  routing      6 of 6 items passed, 5231 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS babbler_vlc_nonref: 30 passed; not applicable: antenna, levels, faults, record
+   check-own: no check failed
+
+The figures of ``babbler_vlc`` equal those of release 1.0.1 above. Those of the ECO beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+   * - setup slack, ``func``, SS / TT / FF
+     - +53.7 / +252.7 / +305.0 ps
+     - +51.9 / +252.9 / +304.9 ps
+   * - setup slack, SS, ``shift`` / ``capture``
+     - +248.3 / +333.9 ps
+     - +248.3 / +333.8 ps
+   * - hold slack, every mode, SS / TT / FF
+     - +32.7 / +17.5 / +8.7 ps
+     - +32.7 / +17.5 / +8.7 ps
+   * - cells added, removed, resized, moved; nets routed again
+     -
+     - 41, 12, 30, 0; 210
+   * - clock latency (mean at the registers, SS), skew, slew
+     - 263.1 ps, 53.5 ps, 26.1 ps
+     - 263.1 ps, 53.5 ps, 26.5 ps
+   * - port registers against the mean, SS (limit 51.05 ps)
+     - 27.4 ps
+     - 27.3 ps
+   * - power (estimate), of it in the SRAMs
+     - 163.9 mW, 143.1 mW
+     - 164.0 mW, 143.1 mW
+   * - static IR drop (estimate), VDD
+     - 1.76% (11.1 mV)
+     - 1.76% (11.1 mV)
+   * - DRC beyond the stock rules, router violations
+     - 0, 0
+     - 0, 0
+   * - cells after synthesis, placed cells, registers
+     - 83,031, 96,079, 16,470
+     - 83,419, 96,108, 16,471
+   * - utilization, wire, vias
+     - 57.0%, 893,959 um, 1,050,640
+     - 57.0%, 895,400 um, 1,051,750
+   * - timed endpoints over the three modes, exceptions
+     - 110,607, 11 (254 endpoints)
+     - 110,613, 11 (254 endpoints)
+   * - bench, ``mb_window_cycles``
+     - 12 runs pass, 29,989 cycles
+     - 12 runs pass, 29,989 cycles
+   * - coverage, mutants caught
+     - 99.4%, 98.9%; 28 of 30, 19 of 20
+     - 99.5%, 99.0%; 28 of 30, 19 of 20 (survivors 3, 19 and 109, as released)
+
+The synthesis of the patched RTL has 388 cells more than the released one, mostly restructuring; the
+layout ECO takes only the fan-in cones of the five registers whose next state differs, and the new
+register (record *ECO nonref on the released layout*). The worst setup path of the ECO at SS in
+``func`` is in its own logic, from ``u_nal_writer.fifo_rd[1]`` to the changed register
+``u_nal_writer.mark_bytes[6]`` (+51.9 ps, and +53.6 ps to ``mark_bytes[5]``). The worst path of
+release 1.0.1, from ``u_header.rec_slice_mb[1]`` to ``u_header.u_avail.distance_assumed[15]``, keeps
+its +53.7 ps. The wire grew by 1,441 um on the 210 nets routed again.
+
+The own checks on the ECO layout: ``clk`` insertion 244.6 to 312.4 ps and 67.8 ps of skew, as
+released, with the new register ``u_header.info_non_ref`` at 278.3 ps, 2.5 ps above the mean (``make
+check-clocks CLOCK_REGISTERS="u_header.info_non_ref*"`` at ca80934 on the same layout); the 454
+stream port registers within 8.4 ps of the mean; the hold buffers and delay cells as released, 2.56%
+of the cell area, no SLVT cell; all 17 chains shifting bit by bit, chain 8 with 1,012 flops including
+the new register and its inverter; 16,409 registers capturing as the netlist computes; no control
+output unknown after reset in the patched RTL or the ECO netlist.
