@@ -6,8 +6,9 @@ quantizer, codes them with Baseline-profile CAVLC as defined in the H.264
 Recommendation (ITU-T H.264, *Advanced video coding for generic audiovisual
 services*), and sends every slice as one NAL unit on a 64-bit AXI4-Stream.
 This page states everything that can be seen at the ports and registers.
-Release 1.0.1 is the current release. Release 1.1 adds non-reference P
-pictures, and a statement that holds only from release 1.1 says so. Bit
+Release 1.1 is the current release and adds non-reference P pictures to
+release 1.0.1, which is still built and signed off. A statement that holds
+only from release 1.1 says so. Bit
 numbering is little-endian throughout, and all fields are unsigned unless
 marked signed (two's complement).
 
