@@ -12,22 +12,26 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# slow corner, LVT first because the first file sets the units and the flops
-SLOW_LIBS := $(foreach vt,L R,\
+# threshold voltages the flow may use, as the kit names them (L, R, SL); LVT first because the first
+# file sets the units and the flops
+VTS ?= L R
+
+# slow corner
+SLOW_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 # fast corner, for the clock tree and the stages after it
-FAST_LIBS := $(foreach vt,L R,\
+FAST_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 # typical corner, for the block's timing views only
-TT_LIBS := $(foreach vt,L R,\
+TT_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
@@ -36,9 +40,9 @@ TT_LIBS := $(foreach vt,L R,\
 MACRO_MASTERS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(LEF_DIR)/$(m).lef)
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # DFFHQx4 has no scan twin, and the scan flops come in only at the swap after the floorplan
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*
