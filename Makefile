@@ -2,12 +2,19 @@ TOP := babbler_vlc
 LANES ?= 6
 BUILD ?= build/$(TOP)
 
+# A configuration other than the block's own (the speed grade) gives its mode constraints and a file
+# of flow settings read after the block's.
+SDC_DIR ?= constraints
+FLOW_SETTINGS ?=
+export SDC_DIR FLOW_SETTINGS
+export SYNTH_SDC := $(SDC_DIR)/func.sdc
+
 include tools/tools.mk
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-SETUP := flow/$(TOP)/setup.tcl
+CONSTRAINTS := $(sort $(wildcard $(SDC_DIR)/*.sdc constraints/$(TOP).sdc))
+SETUP := flow/$(TOP)/setup.tcl $(FLOW_SETTINGS)
 
 .PHONY: all synth floorplan place cts groute route eco gds picture ci-flow equivalence early check-floorplan trial clean-flow FORCE
 .DELETE_ON_ERROR:

@@ -1,4 +1,8 @@
-# clk_period and sys_clk_period come from the mode file that sources this one
+# clk_period and sys_clk_period come from the mode file that sources this one, and so does
+# core_period, the functional core period that bounds the crossings, where it is not 979.2 MHz's
+if {![info exists core_period]} {
+    set core_period 1021
+}
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -78,19 +82,20 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[16]}]
 # synchronizer, and that path is bounded by one core period whatever the clock tree adds. In test
 # mode each acts directly on every register of its domain and is timed as an input of that domain.
 # Either way the pin is given a fifth of the core period after the clock edge.
+set reset_input_delay [expr {round($core_period / 5.0)}]
 set reset_first_stages [get_cells {u_rst_sync.u_sync.sync_stage1* u_sys_rst_sync.u_sync.sync_stage1*}]
-set_input_delay {*}$core_outside -max 204 [get_ports rst_n]
+set_input_delay {*}$core_outside -max $reset_input_delay [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$register_outside -max 204 [get_ports sys_rst_n]
+set_input_delay {*}$register_outside -max $reset_input_delay [get_ports sys_rst_n]
 set_input_delay {*}$register_outside -min 0 [get_ports sys_rst_n]
-set_max_delay 1021 -ignore_clock_latency -from [get_ports {rst_n sys_rst_n}] -to $reset_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n sys_rst_n}] -to $reset_first_stages
 
 # clk and sys_clk are asynchronous. Every crossing lands on a two-flop synchronizer or on data held
 # stable behind one, so it is bounded by one core period to keep the bits of a word within a cycle
 # of each other, and takes no hold check.
 if {![info exists test_clock_shared]} {
-    set_max_delay 1021 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sys_clk]
-    set_max_delay 1021 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sys_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks sys_clk]
     set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks clk]
 }

@@ -44,7 +44,7 @@ check-scan-bad:
 check-clocks:
 	@mkdir -p $(CHECK_DIR)
 	@echo "clock tree of $(CHECK_DEF)"
-	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EXTRACTED=$(CHECK_DIR)/clocks.spef SDC=constraints/func.sdc CLOCK_REGISTERS="$(CLOCK_REGISTERS)" \
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) EXTRACTED=$(CHECK_DIR)/clocks.spef SDC=$(SDC_DIR)/func.sdc CLOCK_REGISTERS="$(CLOCK_REGISTERS)" \
 		$(MEASURE_CLOCKS) checks/clock_tree.tcl > $(CHECK_DIR)/clocks.log 2>&1; echo $$? > $(CHECK_DIR)/clocks.log.status
 	@$(call verdict,$(CHECK_DIR)/clocks.log,CLOCKS (PASS|NOT JUDGED),16)
 

@@ -75,3 +75,8 @@ set plain_flop DFFHQN
 
 # placement
 set place_density 0.60
+
+# a configuration's own settings over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -23,7 +23,11 @@ proc read_corner_views {} {
 }
 
 proc read_timing {mode} {
-    read_sdc constraints/$mode.sdc
+    set dir constraints
+    if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+        set dir $::env(SDC_DIR)
+    }
+    read_sdc $dir/$mode.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
