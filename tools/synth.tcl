@@ -21,7 +21,7 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 read_slang -top $top -G LANES=$lanes {*}$sources
 link_design $top
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # the kit's clock gates are instantiated in the RTL and must survive an always-on enable
 set_dont_touch [get_cells -hierarchical *u_icg*]
