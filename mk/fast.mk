@@ -4,7 +4,7 @@ FAST := $(TOP)_fast
 FAST_BUILD := build/$(FAST)
 FAST_VTS ?= L R SL
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SDC_DIR=constraints/$(FAST) \
-	FLOW_SETTINGS=flow/$(FAST)/settings.tcl VTS="$(FAST_VTS)"
+	FLOW_SETTINGS=$(wildcard flow/$(FAST)/settings.tcl) VTS="$(FAST_VTS)"
 
 .PHONY: fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds fast-check-own
 
