@@ -16,8 +16,8 @@ VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).l
 VIEW_TABLES := $(VIEWS_DIR)/$(TOP)_pins.rst $(VIEWS_DIR)/$(TOP)_chains.rst
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_TABLES)
 VIEWS_INPUTS := flow/views/layout.tcl flow/views/timing.tcl flow/views/abstract.py flow/views/liberty.py \
-	flow/views/chains.py flow/views/compare.py checks/scan_shift.py flow/$(TOP)/setup.tcl tools/tools.mk \
-	$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) constraints/$(TOP).sdc
+	flow/views/chains.py flow/views/compare.py checks/scan_shift.py $(SETUP) tools/tools.mk \
+	$(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc
 
 # the check's inputs; views-check-bad points them at damaged copies
 VIEWS_CHECK_LEF ?= $(VIEW_LEF)
@@ -59,7 +59,7 @@ $(VIEWS_DIR)/layout.done: $(VIEWS_DIR)/source.stamp
 		|| { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do ln -f $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef || exit 1; done
 	rm $(VIEWS_DIR)/$(TOP).spef
-	cp $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) constraints/$(TOP).sdc $(VIEWS_DIR)/sdc/
+	cp $(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc $(VIEWS_DIR)/sdc/
 	touch $@
 
 # one session a corner, each with only that corner's Liberty

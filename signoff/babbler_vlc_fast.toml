@@ -6,9 +6,9 @@ synth = "build/babbler_vlc_fast/synth.v"
 def = "build/babbler_vlc_fast/final.def"
 gds = "build/babbler_vlc_fast/babbler_vlc.gds"
 
-# hand-off views, written from the final layout
+# hand-off views of the speed grade; the abstract must equal release 1.0.1's
 [[rebuilt]]
-committed = "views_fast/*.lef"
+committed = "views/*.lef"
 built = "build/views_fast/*.lef"
 
 [[rebuilt]]
@@ -17,7 +17,7 @@ built = "build/views_fast/*.lib"
 
 [[rebuilt]]
 committed = "views_fast/*.rst"
-built = "build/views_fast/*.rst"
+built = "build/views_fast/*_chains.rst"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,11 @@ read_spef $dir/${top}_$corner.spef
 
 # func mode without port drivers, clocks through the built tree
 set ::clock_tree_built 1
-read_sdc constraints/views.sdc
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+    set sdc_dir $::env(SDC_DIR)
+}
+read_sdc $sdc_dir/views.sdc
 set_propagated_clock [all_clocks]
 write_sdc $dir/sdc/${top}_views_$corner.sdc
 
