@@ -6,7 +6,8 @@ BUILD ?= build/$(TOP)
 # of flow settings read after the block's.
 SDC_DIR ?= constraints
 FLOW_SETTINGS ?=
-export SDC_DIR FLOW_SETTINGS
+PIN_TABLE ?=
+export SDC_DIR FLOW_SETTINGS PIN_TABLE
 export SYNTH_SDC := $(SDC_DIR)/func.sdc
 
 include tools/tools.mk
@@ -47,7 +48,7 @@ synth: $(BUILD)/synth.v
 
 # floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(SETUP) \
-	flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl $(CONSTRAINTS) tools/tools.mk
+	flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl $(CONSTRAINTS) tools/tools.mk $(PIN_TABLE)
 $(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(LEF_LIST))
 

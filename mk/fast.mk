@@ -6,7 +6,8 @@ FAST_VTS ?= L R SL
 # four threads whatever the block's build uses, so that the grade's layout repeats exactly
 FAST_THREADS ?= 4
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SDC_DIR=constraints/$(FAST) \
-	FLOW_SETTINGS=$(wildcard flow/$(FAST)/settings.tcl) VTS="$(FAST_VTS)" THREADS=$(FAST_THREADS)
+	FLOW_SETTINGS=$(wildcard flow/$(FAST)/settings.tcl) VTS="$(FAST_VTS)" THREADS=$(FAST_THREADS) \
+	PIN_TABLE=views/$(TOP)_pins.rst
 
 .PHONY: fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds fast-check-own
 

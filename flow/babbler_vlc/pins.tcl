@@ -1,3 +1,24 @@
+# A configuration that keeps another release's pins (PIN_TABLE, a pin table of the views) places each
+# pin where that table has it, since the placer of the pins follows the netlist.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set pin_table $::env(PIN_TABLE)
+    set file [open $pin_table]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(west|east|south|north) +[0-9]+ +``([^`]+)`` +[a-z]+ +(M[0-9]) +([0-9.]+) +([0-9.]+)} $line \
+                -> edge pin layer x y]} {
+            place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+            incr placed
+        }
+    }
+    close $file
+    set signals [llength [lsearch -all -inline -not -regexp [port_names {.}] {^(VDD|VSS)$}]]
+    if {$placed != $signals} {
+        error "pins: $pin_table places $placed pins, the design has $signals"
+    }
+    return
+}
+
 # openings in the south bank row, nearest the middle of the edge first
 set south_cells [expr {$lanes - $north_lanes}]
 set south_row_end [expr {[lindex $lane_x [expr {$south_cells - 1}] 1] + $bank_width}]
