@@ -14,8 +14,9 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SDC_DIR=constraints
 fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds:
 	$(FAST_FLOW) $(patsubst fast-%,%,$@)
 
+# reset from X on the RTL and on the grade's final netlist
 fast-check-own:
-	$(FAST_FLOW) check-own CHECK_DIR=build/checks_fast
+	$(FAST_FLOW) check-own CHECK_DIR=build/checks_fast RESET_NETLIST=$(FAST_BUILD)/final.v
 
 # Pins and outline are release 1.0.1's, so the abstract must come out as its own, header line included.
 FAST_VIEWS := build/views_fast
