@@ -59,6 +59,9 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_init
 SNAPSHOT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
 
+# extraction in a session of the extractor that sign-off runs, where a configuration asks for it
+export EXTRACT_SESSION := timeout 1800 $(OPENROAD) -exit -no_init -no_splash -threads 1
+
 MERGE_GDS = $(or $(PYTHON_EXE),python3)
 
 CHECK_LOG = tools/check_log.sh
