@@ -101,7 +101,7 @@ groute: $(BUILD)/groute.odb
 
 # detailed route, fillers, timing on extracted wires
 ROUTE_INPUTS := $(BUILD)/groute.stamp flow/lib/load.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl $(SETUP) \
-	flow/$(TOP)/route.tcl $(CONSTRAINTS)
+	flow/lib/extract.tcl flow/lib/extract_session.tcl flow/$(TOP)/route.tcl $(CONSTRAINTS)
 $(BUILD)/routed.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),)
 
@@ -115,7 +115,7 @@ route: $(BUILD)/routed.odb
 # ECO on the routed database, on extracted wires at both corners: a pass for each mode, func first,
 # then shift and capture. A pass that finds nothing to repair copies its input unchanged.
 ECO_INPUTS := $(BUILD)/routed.stamp flow/lib/load.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl \
-	flow/lib/eco.tcl $(SETUP) flow/$(TOP)/eco.tcl $(CONSTRAINTS)
+	flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/extract_session.tcl $(SETUP) flow/$(TOP)/eco.tcl $(CONSTRAINTS)
 $(BUILD)/final.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),)
 

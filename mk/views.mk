@@ -15,7 +15,7 @@ VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
 VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_TABLES := $(VIEWS_DIR)/$(TOP)_pins.rst $(VIEWS_DIR)/$(TOP)_chains.rst
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_TABLES)
-VIEWS_INPUTS := flow/views/layout.tcl flow/views/timing.tcl flow/views/abstract.py flow/views/liberty.py \
+VIEWS_INPUTS := flow/views/layout.tcl flow/lib/extract.tcl flow/lib/extract_session.tcl flow/views/timing.tcl flow/views/abstract.py flow/views/liberty.py \
 	flow/views/chains.py flow/views/compare.py checks/scan_shift.py $(SETUP) tools/tools.mk \
 	$(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc
 

@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
 source flow/lib/eco.tcl
+source flow/lib/extract.tcl
 source flow/babbler_vlc/setup.tcl
 
 # One mode a session: the timer keeps a single set of constraints reliably, so the stage runs once a
@@ -29,8 +30,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_net_routing -layers $trunk_layers [[trunk_net] getName]
 
 # extracted parasitics of the layout at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$to.before.spef
+extract_layout $dir/$from.def $dir/$to.before.spef
 read_spef -corner slow $dir/$to.before.spef
 read_spef -corner fast $dir/$to.before.spef
 
@@ -162,8 +162,7 @@ set wiring [check_wiring]
 puts "eco $mode: $wiring wiring faults"
 
 write_stage $to $fill_cells
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$to.spef
+extract_layout $dir/$to.def $dir/$to.spef
 read_spef -corner slow $dir/$to.spef
 read_spef -corner fast $dir/$to.spef
 set after [timing_misses $hold_floor]

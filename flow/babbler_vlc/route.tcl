@@ -2,6 +2,7 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
+source flow/lib/extract.tcl
 source flow/babbler_vlc/setup.tcl
 
 read_corner_views
@@ -23,5 +24,5 @@ puts "route: [check_wiring] wiring faults"
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_stage routed $fill_cells
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_layout $::env(STAGE_DIR)/routed.def "" -for_timing
 report_stage routed extracted

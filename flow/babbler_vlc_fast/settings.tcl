@@ -1,2 +1,8 @@
 # SLVT cells take fillers of their own threshold voltage
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# extraction
+# The router's extraction gives 4 to 20% more capacitance per unit length on M2, M3 and M5 than
+# sign-off's and 2 to 7% less on M6 and M7, which carry the clock trunk, so the grade extracts in a
+# session of sign-off's extractor from each stage's DEF.
+set extraction_session 1

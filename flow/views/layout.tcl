@@ -1,3 +1,4 @@
+source flow/lib/extract.tcl
 source flow/babbler_vlc/setup.tcl
 set dir $::env(VIEWS_DIR)
 set_thread_count $::env(THREADS)
@@ -36,5 +37,4 @@ foreach net [$block getNets] {
 close $file
 
 # The platform has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$top.spef
+extract_layout $::env(VIEWS_FROM).def $dir/$top.spef
