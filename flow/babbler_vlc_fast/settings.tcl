@@ -6,3 +6,8 @@ lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # sign-off's and 2 to 7% less on M6 and M7, which carry the clock trunk, so the grade extracts in a
 # session of sign-off's extractor from each stage's DEF.
 set extraction_session 1
+
+# ECO stage, capture pass
+# The block's 20 ps covered the later trunk in sign-off's extraction. With that extraction here, the
+# crossings between clk and sys_clk are repaired against the constraints' own 8 ps like every path.
+set crossing_hold_uncertainty 8
