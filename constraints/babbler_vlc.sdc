@@ -4,6 +4,10 @@ if {![info exists core_period]} {
     set core_period 1021
 }
 
+# The neighbours' budgets stay as they are at 979.2 MHz when a faster grade shortens the period, so
+# the scan and reset pins take theirs from this period.
+set budget_period 1021
+
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -62,16 +66,18 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 2250 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# scan chains, a quarter of the chain clock's period each way
+# scan chains, a quarter of the chain clock's period each way, and never less than a quarter of the
+# budget period
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max [expr {$clk_period / 4}] [get_ports $core_scan_in]
+set scan_budget [expr {max($clk_period, $budget_period) / 4}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max [expr {$clk_period / 4}] [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_outside -max [expr {$sys_clk_period / 4}] [get_ports {scan_in[16]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[16]}]
@@ -81,8 +87,8 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[16]}]
 # Both resets are asynchronous at their pins. In functional mode each reaches only its reset
 # synchronizer, and that path is bounded by one core period whatever the clock tree adds. In test
 # mode each acts directly on every register of its domain and is timed as an input of that domain.
-# Either way the pin is given a fifth of the core period after the clock edge.
-set reset_input_delay [expr {round($core_period / 5.0)}]
+# Either way the pin is given a fifth of the budget period after the clock edge.
+set reset_input_delay [expr {round($budget_period / 5.0)}]
 set reset_first_stages [get_cells {u_rst_sync.u_sync.sync_stage1* u_sys_rst_sync.u_sync.sync_stage1*}]
 set_input_delay {*}$core_outside -max $reset_input_delay [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]

@@ -19,6 +19,10 @@ built = "build/views_fast/*.lib"
 committed = "views_fast/*.rst"
 built = "build/views_fast/*_chains.rst"
 
+# power from the workload run at the grade's clock
+[power]
+workload = "test=workload +period_ns=0.9077"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/babbler_vlc_fast/func.sdc"]
