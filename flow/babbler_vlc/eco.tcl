@@ -35,6 +35,19 @@ read_spef -corner slow $dir/$to.before.spef
 read_spef -corner fast $dir/$to.before.spef
 
 set before [timing_misses $hold_floor]
+
+# Sign-off's timer gives slews on nets that case analysis holds constant, such as the scan enable
+# tree, where the router's timer gives none. Where the settings list such ports, the limits are
+# counted and repaired with them free.
+set free_ports [expr {[info exists electrical_free_ports] ? $electrical_free_ports : {}}]
+set mode_sdc constraints/$mode.sdc
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+    set mode_sdc $::env(SDC_DIR)/$mode.sdc
+}
+if {[llength $free_ports]} {
+    set before [limit_misses_free $before $free_ports $mode_sdc]
+}
+
 set record [open $dir/$to.changes w]
 puts $record "mode $mode, from $from"
 puts $record "before: [format_misses $before]"
@@ -58,7 +71,13 @@ remove_fillers
 global_route -start_incremental
 if {$keep_places eq ""} {
     if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
+        if {[llength $free_ports]} {
+            unset_case_analysis [get_ports $free_ports]
+        }
         repair_design
+        if {[llength $free_ports]} {
+            set_mode_cases $mode_sdc
+        }
     }
     if {[dict get $before setup]} {
         repair_timing -setup
@@ -166,6 +185,9 @@ extract_layout $dir/$to.def $dir/$to.spef
 read_spef -corner slow $dir/$to.spef
 read_spef -corner fast $dir/$to.spef
 set after [timing_misses $hold_floor]
+if {[llength $free_ports]} {
+    set after [limit_misses_free $after $free_ports $mode_sdc]
+}
 
 write_cell_changes $record $cells_before
 if {$keep_places ne ""} {

@@ -11,3 +11,8 @@ set extraction_session 1
 # The block's 20 ps covered the later trunk in sign-off's extraction. With that extraction here, the
 # crossings between clk and sys_clk are repaired against the constraints' own 8 ps like every path.
 set crossing_hold_uncertainty 8
+
+# ECO stage, limits
+# The grade's scan enable tree held slews over the limit that only sign-off's timer showed, because
+# the router's timer gives none on a net that case analysis holds constant.
+set electrical_free_ports {scan_en test_mode}

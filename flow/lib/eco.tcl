@@ -15,6 +15,26 @@ proc timing_misses {hold_floor} {
     return $misses
 }
 
+# limits counted with the given ports free of case analysis, which the mode's SDC then sets again
+proc limit_misses_free {misses ports sdc} {
+    unset_case_analysis [get_ports $ports]
+    dict set misses slew [sta::max_slew_violation_count]
+    dict set misses capacitance [sta::max_capacitance_violation_count]
+    dict set misses fanout [sta::max_fanout_violation_count]
+    set_mode_cases $sdc
+    return $misses
+}
+
+proc set_mode_cases {sdc} {
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+        if {[string match set_case_analysis* $line]} {
+            uplevel #0 $line
+        }
+    }
+    close $file
+}
+
 proc has_misses {misses hold_floor} {
     dict with misses {
         expr {$setup + $hold + $slew + $capacitance + $fanout > 0 || min($setup_slow, $setup_fast) < 0
