@@ -1,6 +1,170 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 of ``babbler_vlc`` is release 1.0.1 with the functional ECO ``nonref``: the layout that
+``make nonref-build`` makes on the final database of release 1.0.1, with the patched RTL of
+``eco/nonref/rtl.patch`` on the frozen RTL of 5b9fb64. Its sign-off configuration is
+``signoff/babbler_vlc_nonref.toml``. One ``make signoff`` builds and signs off both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - where
+     - started, ended (UTC)
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - fresh clone of 6987fb3 beside the locked limits
+     - 2026-12-21 10:07:48, 12:01:25
+     - 113 min 37 s
+     - ``SIGNOFF PASS babbler_vlc: 29 passed; not applicable: frozen, antenna, levels, faults,
+       record`` and ``SIGNOFF PASS babbler_vlc_nonref: 30 passed; not applicable: antenna, levels,
+       faults, record``, then ``check-own: no check failed`` on each layout
+   * - ``taskset -c 0-13 signoff run signoff/babbler_vlc_nonref.toml --release -j 14 --out
+       build/signoff/release_nonref``
+     - the same clone, moved on to ca80934, which adds the ``runs/signoff.csv`` that the first
+       command wrote
+     - 2026-12-21 12:04:40, cut off at about 12:40
+     - 
+     - none: the machine stopped with 14 checks passed and none failed, and the build folder was lost
+   * - ``make signoff THREADS=8``
+     - fresh clone of 82f0db3 beside the locked limits
+     - 2026-12-21 13:05:21, 15:37:53
+     - 152 min 32 s
+     - ``SIGNOFF PASS babbler_vlc: 30 passed; not applicable: frozen, antenna, levels, faults`` and
+       ``SIGNOFF PASS babbler_vlc_nonref: 31 passed; not applicable: antenna, levels, faults``, then
+       ``check-own: no check failed`` on each layout
+   * - ``taskset -c 0-6 signoff run signoff/babbler_vlc_nonref.toml --release -j 7 --out
+       build/signoff/release_nonref``
+     - the same clone
+     - 2026-12-21 15:38:09, cut off at about 16:40
+     - 
+     - none: the machine stopped again with 22 checks passed (``drc`` the last) and none failed,
+       and the build folder was lost
+   * - ``make gds views THREADS=8``, then ``make nonref-build``
+     - fresh clone of 29bcaa9 beside the locked limits
+     - 2026-12-21 16:47, 16:58:52
+     - 12 min
+     - every checksum below equal, and every file of ``views/`` and ``views_nonref/`` equal to the
+       committed one
+   * - ``taskset -c 0-6 signoff run signoff/babbler_vlc_nonref.toml --release -j 7 --out
+       build/signoff/release_nonref``
+     - the same clone
+     - 2026-12-21 16:59:16, 18:03:58
+     - 64 min 42 s
+     - ``SIGNOFF PASS babbler_vlc_nonref: 31 passed; not applicable: antenna, levels, faults``
+   * - ``bash .ci/run`` with an empty ``HOME``
+     - fresh clone of 6987fb3
+     - 2026-12-21 09:52, 10:07
+     - 15 min 27 s
+     - ``16 passed, 0 failed``
+
+The first command ran the two sign-offs side by side, each on seven cores of its own
+(``taskset``), after the flow of release 1.0.1, its views, the patched sources and synthesis, the
+layout ECO, its GDS and its views. Both timed the modes ``func``, ``shift`` and ``capture`` at SS, TT
+and FF (slack 54 of 54 items each). Its ``runs/signoff.csv`` kept the rows of ``babbler_vlc`` as they
+were and added those of ``babbler_vlc_nonref``. The machine stopped during the release run that
+followed, and the build folder went with it, so the whole sequence was repeated on a fresh clone of
+82f0db3, whose commits after 6987fb3 change only documents, the pending list and
+``runs/signoff.csv``. In the repeat the ``record`` check held the figures of both configurations to
+the rows that the first command wrote (17 of 17 items each), and ``frozen`` was judged on the ECO
+layout. The release run of ``babbler_vlc`` was not repeated: both clean clones give that
+configuration's ``final.def`` and ``final.v`` the SHA-256 that release 1.0.1 records below, so its
+release run at e799102 stands for the same layout. The release run of the ECO that followed was
+cut off by a second machine stop. It was then made on a fresh clone of 29bcaa9, whose commits after
+82f0db3 add the speed grade's files and plumbing and leave the builds of both releases as they were:
+``make gds views`` and ``make nonref-build`` on that clone gave the ``final.def``, ``final.v`` and
+synthesis checksums that both ``make signoff`` runs gave, and views equal to the committed ones, so
+the release run judged the layout that the two whole sign-offs passed. The release run, in part:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  structure    7 of 7 items passed, 152 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    11 of 11 items passed, 438 s
+   PASS  coverage     3 of 3 items passed, 511 s
+   PASS  equiv        6 of 6 items passed, 591 s
+   PASS  frozen       6 of 6 items passed, 789 s
+   PASS  grid         7 of 7 items passed, 1094 s
+   PASS  lvs          7 of 7 items passed, 1419 s
+   PASS  placement    4 of 4 items passed, 1612 s
+   PASS  gatesim      24 of 24 items passed, 1753 s
+   PASS  rtl          7 of 7 items passed, 1765 s
+   PASS  macros       15 of 15 items passed, 2271 s
+   PASS  power        4 of 4 items passed, 2396 s
+   PASS  electrical   19 of 19 items passed, 2434 s
+   PASS  parasitics   3 of 3 items passed, 2437 s
+   PASS  slack        54 of 54 items passed, 2450 s
+   PASS  corners      14 of 14 items passed, 2450 s
+   PASS  mutants      2 of 2 items passed, 3013 s
+   PASS  drc          3 of 3 items passed, 3039 s
+   PASS  ir           2 of 2 items passed, 3410 s
+   PASS  exceptions   3 of 3 items passed, 3459 s
+   PASS  clocks       24 of 24 items passed, 3460 s
+   PASS  constrained  26 of 26 items passed, 3460 s
+   PASS  sdc          33 of 33 items passed, 3461 s
+   PASS  routing      6 of 6 items passed, 3853 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mb_window_cycles=29989 synth_cells=83419 die_area_um2=69695 core_area_um2=67371 cell_area_um2=13828 wire_length_um=8.954e+05 power_mw=163.96 period_ns=1.021 setup_slack_ns=0.051868 hold_slack_ns=0.008712 timed_endpoints=1.1061e+05 exceptions=11 excepted_endpoints=254 max_delays_ns=1.021 core_aspect=1.6
+   SIGNOFF PASS babbler_vlc_nonref: 31 passed; not applicable: antenna, levels, faults
+
+SHA-256 of the files of release 1.1 that both ``make signoff`` runs and the release run's build made
+(the GDS of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/babbler_vlc_nonref_layout/babbler_vlc.gds`` (190,442,476 bytes), at 6987fb3
+     - ``206fbc02c2ed29f90fff36e6674f52ad18ffa2fed47f391ebf1ae3b9690412e9``
+   * - the same, at 82f0db3 (190,442,476 bytes)
+     - ``ae5a6dc94d1fa8563115a37818b1f05df3a922da1b837e0aac24279fac4a46d8``
+   * - the same, at 29bcaa9 (190,442,476 bytes), judged by the release run
+     - ``8803ac0965b67efc99a3540d6199a73cb9dd34552695dc691d2050081ccb6521``
+   * - ``build/babbler_vlc_nonref_layout/final.def``
+     - ``84a8478ed824149c08205d4bda63f4c46e5482d2eb91e5de7792cb7f89de8425``
+   * - ``build/babbler_vlc_nonref_layout/final.v``
+     - ``1b26ae1c73a705d21c557e81dfa3f65ec40a94deb21ce28a3b3287c5d95ffb7b``
+   * - ``build/nonref_synth/synth.v`` (``files.synth``)
+     - ``32f66012debf3af956f2f233b030b6fa8be6a1edfa6103a4e6310fbdda60d85c``
+   * - ``views/babbler_vlc.lef``, as release 1.0.1
+     - ``c183c0eab061d12fcf4ae30785b2f18e2dcbec4c3cf76343e50240b6bffda074``
+   * - ``views_nonref/babbler_vlc_ss.lib``
+     - ``3e5ed881cf8efffe4fc15b2c878c698b13a53ae1a2e049ce6741dc86e017350f``
+   * - ``views_nonref/babbler_vlc_tt.lib``
+     - ``a834492c270c08745d6a76ba059267fa36e46e9d34332de4cc8e8cb9a004c09c``
+   * - ``views_nonref/babbler_vlc_ff.lib``
+     - ``3d8e4fb37a55060a5e067c313b6215971d4f1532d915cc07e87aec242759779d``
+   * - ``build/babbler_vlc/final.def``, release 1.0.1
+     - ``78bee3c1db3ef2b90a3561575513d097e611765df107c49903a8110af473ccd3``
+   * - ``build/babbler_vlc/final.v``, release 1.0.1
+     - ``82bf9e5afca21e84bfe4b0e6e9b1db81e2e66d8db97c1426e9e0a95915559107``
+
+The ECO's ``final.def``, ``final.v`` and synthesis equal those of the ECO layout of bbd1db6, built
+with the same four threads, on which the scratch runs of the ECO record were made, and the abstract
+and Liberty files that the run built equal the committed ones byte for byte. The GDS
+checksum changes with the dates in the cell headers.
+
+Closed for release 1.1: every check of both whole sign-offs in three modes with ``frozen`` judged,
+the own checks of both layouts, the ECO's five goals, its views with their comparison, the test gaps
+of P(n) = ``MTU`` + 1, the word-boundary pair and ``mb_kind`` 7, CI. Open, as ``open:`` rows of
+``signoff/pending`` that no check reads: the items of release 1.0.1 below, which hold for the ECO
+layout alike, and a whole picture with a slice at first_mb_in_slice 65,535, which the bench does not
+run (*BABBLER-VLC verification*, section Release 1.1).
+
 Release 1.0.1
 -------------
 
