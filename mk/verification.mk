@@ -53,31 +53,49 @@ model:
 	sh model/murphi/run.sh build/murphi
 
 # Every stage from the RTL to the GDS and the views of release 1.0.1, the ECO nonref on that layout with
-# its GDS and views, both whole sign-offs side by side on cores of their own, and the own checks of both
-# layouts. SIGNOFF_FLAGS=--record renews both configurations' rows of runs/signoff.csv.
+# its GDS and views, and the speed grade with its GDS and views; then the whole sign-offs, the two
+# releases side by side on seven cores each and the speed grade after them on fourteen, and the own
+# checks of the three layouts. SIGNOFF_FLAGS=--record renews every configuration's rows of
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 7
 SIGNOFF_CORES_$(TOP) ?= 0-6
 SIGNOFF_CORES_$(TOP)_nonref ?= 7-13
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref
+SIGNOFF_CORES_$(TOP)_fast ?= 0-13
+SIGNOFF_THREADS_$(TOP) ?= 7
+SIGNOFF_THREADS_$(TOP)_nonref ?= 7
+SIGNOFF_THREADS_$(TOP)_fast ?= 14
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref $(TOP)_fast
+
+# three side by side need more memory than the machine has
+SIGNOFF_FIRST := $(TOP) $(TOP)_nonref
+SIGNOFF_SECOND := $(TOP)_fast
+
+SIGNOFF_CHECKS_$(TOP) := check-own
+SIGNOFF_CHECKS_$(TOP)_nonref := check-own-nonref
+SIGNOFF_CHECKS_$(TOP)_fast := fast-check-own
+
+# started a minute apart, so that two do not read the layout at the same time
+define signoff_start
+taskset -c $(SIGNOFF_CORES_$(1)) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS_$(1)) $(SIGNOFF_FLAGS) \
+	> build/logs/signoff_$(1).log 2>&1 & pids="$$pids $$!"; sleep 60;
+endef
 
 signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory nonref-build
+	$(MAKE) --no-print-directory fast-gds fast-views
 	@mkdir -p build/logs
-	@status=0; echo "signoff: $(TOP) on cores $(SIGNOFF_CORES_$(TOP)), $(TOP)_nonref on cores $(SIGNOFF_CORES_$(TOP)_nonref)," \
+	@status=0; echo "signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(config) on cores $(SIGNOFF_CORES_$(config)),)" \
 		"logs in build/logs"; \
-	taskset -c $(SIGNOFF_CORES_$(TOP)) $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		> build/logs/signoff_$(TOP).log 2>&1 & release=$$!; \
-	sleep 60; \
-	taskset -c $(SIGNOFF_CORES_$(TOP)_nonref) $(SIGNOFF) run signoff/$(TOP)_nonref.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		> build/logs/signoff_$(TOP)_nonref.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
+	pids=""; $(foreach config,$(SIGNOFF_FIRST),$(call signoff_start,$(config))) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	pids=""; $(foreach config,$(SIGNOFF_SECOND),$(call signoff_start,$(config))) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do log=build/logs/signoff_$$config.log; grep -E '^(FAIL|OPEN|ERROR) ' $$log; tail -n 1 $$log; \
 		tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; done; \
 	case "$(SIGNOFF_FLAGS)" in *--record*) for config in $(SIGNOFF_CONFIGS); do \
 		grep -q "^$$config," runs/signoff.csv || { echo "signoff: runs/signoff.csv has no rows of $$config"; status=1; }; \
 		done;; esac; \
-	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory check-own-nonref || status=1; \
+	for check in $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS_$(config))); do \
+		$(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ $$status != 0 ]; then echo "signoff: a sign-off or an own check failed"; exit 1; fi
