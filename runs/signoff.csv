@@ -14,6 +14,21 @@ babbler_vlc,setup_slack_ns,0.05373
 babbler_vlc,synth_cells,83031
 babbler_vlc,timed_endpoints,110607
 babbler_vlc,wire_length_um,893959
+babbler_vlc_fast,bench_mb_window_cycles,29989
+babbler_vlc_fast,cell_area_um2,14011
+babbler_vlc_fast,core_area_um2,67371.3
+babbler_vlc_fast,core_aspect,1.6
+babbler_vlc_fast,die_area_um2,69694.7
+babbler_vlc_fast,excepted_endpoints,254
+babbler_vlc_fast,exceptions,11
+babbler_vlc_fast,hold_slack_ns,0.00564
+babbler_vlc_fast,max_delays_ns,0.9077
+babbler_vlc_fast,period_ns,0.9077
+babbler_vlc_fast,power_mw,184.797
+babbler_vlc_fast,setup_slack_ns,0.054492
+babbler_vlc_fast,synth_cells,82169
+babbler_vlc_fast,timed_endpoints,110607
+babbler_vlc_fast,wire_length_um,908162
 babbler_vlc_nonref,bench_mb_window_cycles,29989
 babbler_vlc_nonref,cell_area_um2,13828.4
 babbler_vlc_nonref,core_area_um2,67371.3
