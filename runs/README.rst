@@ -201,6 +201,39 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 13,828
      - 96,108
+   * - speed grade at 907.7 ps, synthesis at the new period with SLVT, one thread
+     - 2026-12-21
+     - 2cea302+
+     - ECO, GDS
+     - +13.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 13,866
+     - 96,349
+   * - speed grade, release 1.0.1's pins, four threads
+     - 2026-12-21
+     - ef9acf4
+     - ECO, GDS, views
+     - +34.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 13,933
+     - 96,031
+   * - speed grade, sign-off's extraction, budgets in ns, free test pins in the ECO, four threads
+     - 2026-12-21
+     - 5dcef90
+     - ECO, GDS, views
+     - +54.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 14,011
+     - 96,630
 
 Records
 -------
@@ -239,7 +272,12 @@ Records
    * - ``eco_nonref.rst``
      - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
        whole sign-off
+   * - ``babbler_vlc_fast.rst``
+     - the speed grade at 907.7 ps: release 1.0.1 timed at the new period by cause, the plan, the
+       flow's parasitics against sign-off's and their calibration, the grade's runs and its whole
+       sign-offs
 
-``babbler_vlc_placed.png`` is the placed layout of the last run in the table, without wires, and
-``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit, the SRAMs and the channels
-between them, and the signal wires of M2 to M7 as a faint overlay (``picture.rst``).
+``babbler_vlc_placed.png`` is the placed layout of the last run in the table before the speed grade's
+rows, without wires, and ``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit,
+the SRAMs and the channels between them, and the signal wires of M2 to M7 as a faint overlay
+(``picture.rst``).
