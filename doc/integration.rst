@@ -384,3 +384,85 @@ For test, the new register
 still inverting, so the chains hold 16,471 flops. The pattern generator
 must take the chain order of ``views_nonref/babbler_vlc_chains.rst`` for
 release 1.1.
+
+Speed grade
+-----------
+
+The speed grade ``babbler_vlc_fast`` runs the function of release 1.0.1 at
+1,101.6 MHz (907.7 ps) for parts whose coder serves eighteen 1080p30
+streams. It is a layout of its own, built from the same RTL with its own
+constraints and settings, in release 1.0.1's outline and with its pins: the
+LEF and pin table that ``make fast-views`` writes must equal
+``views/babbler_vlc.lef`` and ``views/babbler_vlc_pins.rst`` byte for byte,
+so the pin order, placement, keep-out and supply straps above stand. The
+port budgets in nanoseconds are release 1.0.1's, and only the ``clk``
+period changes. Its Liberty models and chain table are in ``views_fast/``
+and its GDS is ``build/babbler_vlc_fast/babbler_vlc.gds`` from ``make
+fast-gds``. Its layout has passed its whole sign-off but is not released
+yet (run record *Speed grade babbler_vlc_fast*).
+
+The figures below are from the grade's third run at 5dcef90 (run record
+*Speed grade babbler_vlc_fast*), its views against those of release 1.0.1,
+at the comparison's 0 ps transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - 1.0.1, SS
+     - grade, SS
+     - 1.0.1, FF
+     - grade, FF
+   * - ``clk`` insertion in the model
+     - 212.9 to 286.0
+     - 215.0 to 289.6
+     - 143.6 to 185.8
+     - 146.4 to 185.7
+   * - ``sys_clk`` insertion in the model
+     - 55.0 to 67.2
+     - 54.3 to 62.4
+     - 33.3 to 40.8
+     - 32.7 to 38.2
+   * - ``q_data`` setup arcs
+     - -57.7 to -16.4
+     - -81.0 to -15.6
+     - -69.9 to -52.4
+     - -81.1 to -53.8
+   * - ``q_data`` hold arcs
+     - 105.9 to 139.3
+     - 106.5 to 161.2
+     - 105.3 to 121.8
+     - 104.5 to 132.7
+   * - ``m_axis_tdata`` clock to output, latest
+     - 399.3 to 433.9
+     - 355.0 to 399.8
+     - 235.8 to 250.0
+     - 221.5 to 237.6
+   * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
+     - 554.8, 544.7, 516.4
+     - 470.6, 487.4, 491.8
+     - 334.4, 330.3, 316.2
+     - 296.1, 303.3, 297.2
+   * - ``cfg_rdata`` clock to output (``sys_clk``), latest
+     - 393.4 to 481.8
+     - 513.4 to 546.5
+     - 194.1 to 232.4
+     - 256.1 to 273.2
+
+The stream outputs come earlier. The ``q_data`` setup arcs fall, so the
+data may arrive up to 23 ps later at SS, and the hold arcs grow by up to
+22 ps at SS and 11 ps at FF, so the chip must hold ``q_data`` that much
+longer after the ``clk`` edge than for release 1.0.1. The register port's
+read data leaves at most 546.5 ps after the ``sys_clk`` edge at SS, 65 ps
+later than release 1.0.1's latest, well inside its 2.25 ns budget of the
+5 ns ``sys_clk`` period. ``make check-clocks`` on the grade's final layout and its sign-off
+extraction gives 245.8 to 315.9 ps of ``clk`` insertion at SS (skew 70.2
+ps, the port registers within 6.5 ps of the mean), against 244.6 to 312.4
+ps (67.8 ps) for release 1.0.1.
+
+On the workload at 907.7 ps the grade takes 184.8 mW at SS, against 163.9
+mW for release 1.0.1 at 1021 ps, with the same estimate of the SRAMs'
+power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.83%
+on VSS (11.5 mV), worst at the header memory in the west of the middle band
+as before, which leaves the chip's grid 1.02% and 1.17% of the 3% per
+rail (whole sign-off of the grade's layout at 5dcef90).
