@@ -19,6 +19,16 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 read_corner_views
 read_db $dir/$from.odb
 set ::clock_tree_built 1
+
+# The port budgets count from a register that the constraints pick at the mean clock arrival as
+# they are read. Sign-off reads its parasitics first, so a configuration may do the same
+# (parasitics_first), which put the flow's hold at a q_data input 1.6 ps nearer sign-off's.
+set parasitics_first [expr {[info exists parasitics_first] && $parasitics_first}]
+if {$parasitics_first} {
+    extract_layout $dir/$from.def $dir/$to.before.spef
+    read_spef -corner slow $dir/$to.before.spef
+    read_spef -corner fast $dir/$to.before.spef
+}
 read_timing $mode
 if {$mode eq "capture"} {
     set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks sys_clk] -to [get_clocks clk]
@@ -29,8 +39,10 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_net_routing -layers $trunk_layers [[trunk_net] getName]
 
-# extracted parasitics of the layout at both corners
-extract_layout $dir/$from.def $dir/$to.before.spef
+# extracted parasitics of the layout at both corners, read again after the constraints' loads
+if {!$parasitics_first} {
+    extract_layout $dir/$from.def $dir/$to.before.spef
+}
 read_spef -corner slow $dir/$to.before.spef
 read_spef -corner fast $dir/$to.before.spef
 
