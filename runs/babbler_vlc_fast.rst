@@ -547,11 +547,16 @@ The margins that remain in the grade's flow are the repair's 5 ps of hold margin
 constraints' own uncertainty and derates. The second run's routed layout, timed by the flow on
 sign-off's SPEF (the route stage's report of the first try of this run, whose ``routed.def`` equalled
 the second run's), gave +41.5 ps of setup at SS and +4.0 ps of hold at FF, where sign-off gave +41.9
-and +2.4 ps. The hold difference lies on the ``q_data`` input paths, whose budget counts from the mean
-clock arrival as the constraints find it when they are read. The flow's ECO stage reads the
-constraints before the parasitics and sign-off after them, which is the likely cause, not yet tested
-by reading them the other way round. The 5 ps margin covers the 1.6 ps for every end that the repair
-touches, but not an end that the flow sees between 0 and 1.6 ps, which the repair leaves alone.
+and +2.4 ps. The hold difference lies on the ``q_data`` input paths, whose budget counts from the register
+that the constraints pick at the mean clock arrival when they are read. The ECO stage read the
+constraints before the parasitics and sign-off reads them after. Timed both ways in the router on the
+second layout and sign-off's SPEF, the worst hold at FF was +4.8 ps with the constraints first and
++2.3 ps with the parasitics first (``u_ingress.edge_data[87]`` both times), where sign-off gave +2.4
+ps. From 1989cc4 the grade's ECO stage reads the parasitics first (``parasitics_first``). Rerun on
+the third run's routed layout, it made the same repair and the same ``final.def`` (SHA-256
+4134d178…), so the whole sign-off below stands for it. The flow then gives +6.3 ps of hold at FF
+where sign-off gives +5.6 ps, on the address of a header context memory. The repair leaves alone an
+end that the flow sees above 0 ps, so an end within 0.7 ps of zero could still miss at sign-off.
 
 Whole sign-off of the third run
 -------------------------------
