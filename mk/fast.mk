@@ -9,7 +9,7 @@ FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SDC_DIR=constraints
 	FLOW_SETTINGS=$(wildcard flow/$(FAST)/settings.tcl) VTS="$(FAST_VTS)" THREADS=$(FAST_THREADS) \
 	PIN_TABLE=views/$(TOP)_pins.rst
 
-.PHONY: fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds fast-check-own
+.PHONY: fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds fast-check-own fast-picture
 
 fast-synth fast-place fast-cts fast-groute fast-route fast-eco fast-gds:
 	$(FAST_FLOW) $(patsubst fast-%,%,$@)
@@ -31,3 +31,7 @@ fast-views:
 fast-views-update: fast-views
 	mkdir -p views_fast
 	cp $(foreach corner,$(VIEW_CORNERS),$(FAST_VIEWS)/$(TOP)_$(corner).lib) $(FAST_VIEWS)/$(TOP)_chains.rst views_fast/
+
+# the grade's routed picture, cells coloured by unit
+fast-picture:
+	$(FAST_FLOW) picture-routed PICTURE_DEF=$(FAST_BUILD)/final.def PICTURE_PNG=runs/$(FAST)_routed.png
