@@ -670,3 +670,41 @@ The clock figures are measured on the layout's own SPEF, which is now sign-off's
 second run's 55.1 ps of skew was measured on the router's. This layout is not yet the grade's
 release: that needs one clean-clone ``make signoff`` with ``--record`` that builds and signs off the
 three configurations, and ``signoff run --release`` on the grade.
+
+The grade's routed layout by unit is ``babbler_vlc_fast_routed.png`` (``make fast-picture``,
+described in *Routed layout picture*, section Speed grade).
+
+Releases 1.0.1 and 1.1 unchanged
+--------------------------------
+
+The grade's changes touch files that the block's flow reads as well (the shared constraints, the
+route, ECO and views scripts, the tool settings). After them the block and its ECO were rebuilt in
+one clone with ``make gds views THREADS=8`` and ``make nonref-build``, each rerunning every stage
+whose inputs had changed, and compared with the released files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - stages run again
+     - ``final.def``, ``final.v`` of release 1.0.1
+     - ``final.def``, ``final.v`` of the ECO
+     - views
+   * - 703f396 (18:15 to 18:28)
+     - every stage from synthesis
+     - 78bee3c1…, 82bf9e5a…
+     - 84a8478e…, 1b26ae1c…
+     - every file of ``views/`` and ``views_nonref/`` equal
+   * - 8214474 (19:35 to 19:47)
+     - route, ECO, views
+     - 78bee3c1…, 82bf9e5a…
+     - 84a8478e…, 1b26ae1c…
+     - equal
+   * - 1989cc4 (20:03 to 20:10)
+     - ECO
+     - 78bee3c1…, 82bf9e5a…
+     - 84a8478e…, 1b26ae1c…
+     - equal
+
+These are the checksums that ``runs/release.rst`` records for both releases. The commits after
+1989cc4 change documents, the picture targets and the pending list only.

@@ -182,3 +182,30 @@ paths between the two clocks, which lie between x 235 and 308 um and y 42 and 94
    clock tree                             922      922        0      150.7
    hold buffers                          4232     4232        0      353.2
    other                                  917        0        0       55.4
+
+Speed grade
+-----------
+
+``babbler_vlc_fast_routed.png`` is the speed grade's final layout, drawn the same way by ``make
+fast-picture`` at ab7a689 on the ``final.def`` of ``make fast-gds`` (SHA-256 ``4134d178...``, the
+layout of the grade's passing whole sign-off), 18 s. It has 96,630 cells, 551 more than release
+1.0.1. The macros, channels and lane places are release 1.0.1's. Lanes 0, 3 and 4 again have their
+output stages in the middle band beside the packer's lane select, and lane 3 is the largest lane
+(1,352 um2) for the same reason. The script's split:
+
+.. code-block:: text
+
+   unit                                 cells  by name   by net   area um2
+   lane 0                                8896     1417     7479     1282.3
+   lane 1                                8950     1417     7533     1301.4
+   lane 2                                8834     1417     7417     1291.9
+   lane 3                                9465     1417     8048     1352.4
+   lane 4                                8210     1417     6793     1232.9
+   lane 5                                8828     1417     7411     1285.6
+   header                                9929     1973     7956     1495.3
+   ingress                              14723     3415    11308     2306.7
+   packer, slice header, nal writer      8040     1742     6298     1251.4
+   control, cdc, reset sync              3616      856     2760      562.6
+   clock tree                             938      938        0      153.9
+   hold buffers                          5494     5494        0      454.0
+   other                                  707        0        0       40.7
