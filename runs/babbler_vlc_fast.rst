@@ -558,6 +558,44 @@ the third run's routed layout, it made the same repair and the same ``final.def`
 where sign-off gives +5.6 ps, on the address of a header context memory. The repair leaves alone an
 end that the flow sees above 0 ps, so an end within 0.7 ps of zero could still miss at sign-off.
 
+The cause of those 0.7 ps is the timer, not the parasitics or the order of reading. Scratch sessions
+on 2026-12-21 at 20:45 timed the same path (``u_header.ctx_addr[5]`` to the address of
+``g_ctx[2].u_ctx_mem``) at FF in ``func`` on ``final.def`` 4134d178… and its ``final.spef`` (sign-off's
+extraction), the FF libraries alone loaded, parasitics before constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - arrival after the clock root buffer, launch / capture (ps)
+     - macro clock buffer ``clk_macro9604`` (ps)
+     - slew at the macro's clock pin (ps)
+     - hold slack (ps)
+   * - the router, one corner loaded
+     - 17.59 / 20.26
+     - 39.49
+     - 15.07
+     - +6.31
+   * - OpenROAD 26Q2, the release that extracts for the grade
+     - 17.59 / 20.26
+     - 40.18
+     - 15.99
+     - +5.64
+   * - sign-off, ``timing/func/FF/hold.rpt`` of the whole sign-off at 5dcef90 (below)
+     - 17.6 / 20.3
+     - 40.2
+     - 16.0
+     - +5.6
+
+The two timers split the first 17.6 and 20.3 ps differently between the clock port's net and the root
+buffer, and agree on their sum and on every other stage to 0.05 ps but one: the buffer that drives
+the SRAM's clock pin over its 25 fF net. The router gives it 0.69 ps less delay and 0.9 ps less slew
+at the pin, so the capture clock arrives 0.7 ps earlier than in sign-off's timer. With the slow and
+fast libraries both loaded, as in the ECO stage, the router's worst hold at FF was +6.31 ps as well.
+Both sessions ran their default delay calculation; the router has no other (asked for Arnoldi or
+PRIMA, it warns and keeps its own, and gave the same +6.31 ps). Only this worst path was compared;
+the difference on the other buffers that drive an SRAM's clock pin was not measured.
+
 Whole sign-off of the third run
 -------------------------------
 
