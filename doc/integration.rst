@@ -398,8 +398,9 @@ so the pin order, placement, keep-out and supply straps above stand. The
 port budgets in nanoseconds are release 1.0.1's, and only the ``clk``
 period changes. Its Liberty models and chain table are in ``views_fast/``
 and its GDS is ``build/babbler_vlc_fast/babbler_vlc.gds`` from ``make
-fast-gds``. Its layout has passed its whole sign-off but is not released
-yet (run record *Speed grade babbler_vlc_fast*).
+fast-gds``. It is release 1.2, signed off beside releases 1.0.1 and 1.1
+(run record *Releases*, section Release 1.2; its runs in *Speed grade
+babbler_vlc_fast*).
 
 The figures below are from the grade's third run at 5dcef90 (run record
 *Speed grade babbler_vlc_fast*), its views against those of release 1.0.1,

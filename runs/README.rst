@@ -234,6 +234,17 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,011
      - 96,630
+   * - release 1.2, the speed grade beside releases 1.0.1 and 1.1, clean clone (``make signoff``)
+     - 2026-12-21
+     - 7601458
+     - GDS, views, sign-off
+     - +54.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 14,011
+     - 96,630
 
 Records
 -------
@@ -268,7 +279,7 @@ Records
    * - ``views.rst``
      - the hand-off views, their read-back check and the models against the block
    * - ``release.rst``
-     - releases 1.0, 1.0.1 and 1.1: commands, verdicts and checksums
+     - releases 1.0, 1.0.1, 1.1 and 1.2: commands, verdicts and checksums
    * - ``eco_nonref.rst``
      - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
        whole sign-off

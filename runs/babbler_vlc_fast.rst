@@ -705,9 +705,10 @@ the SRAMs: the 4,614 SLVT cells (4.77% of the cells) leak 0.29 mW of the standar
      - passed on the RTL and on the grade's final netlist
 
 The clock figures are measured on the layout's own SPEF, which is now sign-off's extraction; the
-second run's 55.1 ps of skew was measured on the router's. This layout is not yet the grade's
-release: that needs one clean-clone ``make signoff`` with ``--record`` that builds and signs off the
-three configurations, and ``signoff run --release`` on the grade.
+second run's 55.1 ps of skew was measured on the router's. This layout is release 1.2: a
+clean-clone ``make signoff`` with ``--record`` at 7601458 built it again with the same ``final.def``
+and ``final.v``, signed it off beside releases 1.0.1 and 1.1 with the same figures, and ``signoff run
+--release`` judged it (record *Releases*, section Release 1.2).
 
 The grade's routed layout by unit is ``babbler_vlc_fast_routed.png`` (``make fast-picture``,
 described in *Routed layout picture*, section Speed grade).

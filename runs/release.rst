@@ -1,6 +1,163 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade ``babbler_vlc_fast``: the function of release 1.0.1 (the RTL of
+5b9fb64) at 1,101.6 MHz (907.7 ps), a layout of its own in the outline and with the pins of release
+1.0.1, built by ``make fast-gds`` with the constraints in ``constraints/babbler_vlc_fast/`` and the
+settings in ``flow/babbler_vlc_fast/``, and judged by ``signoff/babbler_vlc_fast.toml`` on the locked
+limits of the grade. One ``make signoff`` builds and signs off it beside releases 1.0.1 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - where
+     - started, ended (UTC)
+     - time
+     - verdict
+   * - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - fresh clone of 7601458 beside the locked limits
+     - 2026-12-21 20:35:10, 22:09:17
+     - 94 min 7 s
+     - ``SIGNOFF PASS babbler_vlc: 29 passed; not applicable: frozen, antenna, levels, faults,
+       record``, ``SIGNOFF PASS babbler_vlc_nonref: 30 passed; not applicable: antenna, levels, faults,
+       record`` and ``SIGNOFF PASS babbler_vlc_fast: 29 passed; not applicable: frozen, antenna,
+       levels, faults, record``, then ``check-own: no check failed`` on each of the three layouts
+   * - ``taskset -c 0-13 signoff run signoff/babbler_vlc_fast.toml --release -j 14 --out
+       build/signoff/release_fast``
+     - the same clone, moved on to 93ea291, whose one commit after 7601458 changes the grade's run
+       record and the text of one pending row
+     - 2026-12-21 22:21:51, 22:54:37
+     - 32 min 46 s
+     - ``SIGNOFF PASS babbler_vlc_fast: 30 passed; not applicable: frozen, antenna, levels,
+       faults``
+   * - ``bash .ci/run`` with an empty ``HOME``
+     - fresh clone of 93ea291
+     - 2026-12-21 22:57:22, 23:02:43
+     - 5 min 21 s
+     - ``16 passed, 0 failed``
+
+The first command built release 1.0.1 from the RTL with its GDS and views (20:35 to 20:40), the ECO
+of release 1.1 on its final layout with its GDS and views (to 20:45), and the speed grade from the
+RTL with its GDS and views (20:45 to 20:54). It then ran the sign-offs of the two releases side by
+side, each on seven cores of its own (``taskset``; 20:54 to 21:32), the grade's sign-off on fourteen
+cores after them (21:32 to 22:04), since three side by side need more memory than the machine's 47 GB
+(the pair peaked at 45.6 GB, by a memory log of this run), and last the
+own checks of the three layouts (``check-own``, ``check-own-nonref``, ``fast-check-own``). The
+``runs/signoff.csv`` that it wrote equals the committed one byte for byte: the rows of all three
+configurations came out as the earlier recording runs wrote them. Every file of ``views/``,
+``views_nonref/`` and ``views_fast/`` that it built equals the committed one, and the grade's abstract
+and pin table equal release 1.0.1's.
+
+The own checks on the grade's layout (``make fast-check-own`` within the first command):
+
+.. code-block:: text
+
+   SHIFT PASS  0 of 17 chains wrong
+   CAPTURE clk     PASS  16144 registers compared, 0 wrong; 0 of 16178 positions X
+   CAPTURE sys_clk PASS  264 registers compared, 0 wrong; 0 of 292 positions X
+   SCAN PASS  17 chains shift, 16408 registers capture
+   clk: 16178 flops, 21 SRAM clock pins
+     insertion 245.8 to 315.9 ps (limit 350.0), register mean 272.8
+     skew 70.2 ps (limit 80.0)
+     port registers: 454, spread around the mean 6.5 ps (limit 30.0) at u_nal_writer.skid_data[58]$_DFFE_PP_
+   sys_clk: 292 flops, 0 SRAM clock pins
+     insertion 79.1 to 81.8 ps (limit 350.0), register mean 80.4
+     skew 2.7 ps (limit 80.0)
+   CLOCKS PASS
+   standard cells: 96630, 14011.0 um2 (without taps, fill, decap and macros)
+   hold buffers: 5494 named hold*, 454.0 um2; other delay cells: 8, 0.5 um2; together 3.24% of the area (limit 10%)
+   SLVT cells: 4614, 4.77% of the cells (limit 25%), 450.8 um2
+   CELLS PASS
+   RESET-X PASS  control outputs known in reset and for 64 sys_clk cycles after it   (RTL)
+   RESET-X PASS  control outputs known in reset and for 64 sys_clk cycles after it   (final netlist)
+   check-own: no check failed
+
+The release run applies the release bars and compares the run's
+figures with ``runs/signoff.csv`` (``record``, 17 of 17 items). Its report:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  bench        16 of 16 items passed, 63 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    11 of 11 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  coverage     3 of 3 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 378 s
+   PASS  grid         7 of 7 items passed, 406 s
+   PASS  placement    4 of 4 items passed, 422 s
+   PASS  gatesim      24 of 24 items passed, 461 s
+   PASS  lvs          7 of 7 items passed, 492 s
+   PASS  drc          3 of 3 items passed, 792 s
+   PASS  rtl          7 of 7 items passed, 812 s
+   PASS  macros       15 of 15 items passed, 941 s
+   PASS  parasitics   3 of 3 items passed, 1006 s
+   PASS  electrical   19 of 19 items passed, 1006 s
+   PASS  slack        54 of 54 items passed, 1011 s
+   PASS  corners      14 of 14 items passed, 1011 s
+   PASS  power        4 of 4 items passed, 1032 s
+   PASS  ir           2 of 2 items passed, 1656 s
+   PASS  exceptions   3 of 3 items passed, 1686 s
+   PASS  constrained  26 of 26 items passed, 1686 s
+   PASS  clocks       24 of 24 items passed, 1686 s
+   PASS  sdc          33 of 33 items passed, 1687 s
+   PASS  routing      6 of 6 items passed, 1952 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mb_window_cycles=29989 synth_cells=82169 die_area_um2=69695 core_area_um2=67371 cell_area_um2=14011 wire_length_um=9.0816e+05 power_mw=184.8 period_ns=0.9077 setup_slack_ns=0.054492 hold_slack_ns=0.00564 timed_endpoints=1.1061e+05 exceptions=11 excepted_endpoints=254 max_delays_ns=0.9077 core_aspect=1.6
+   SIGNOFF PASS babbler_vlc_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+SHA-256 of the files of release 1.2 that the first command built and the release run judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/babbler_vlc_fast/babbler_vlc.gds`` (192,430,292 bytes)
+     - ``dbdfefedb8b7aa043dba08a43243a5e782e56b88e39122d5835f695127710cbd``
+   * - ``build/babbler_vlc_fast/final.def``
+     - ``4134d178e10a7f6b34f792273678e535f567d57559be8261e4a77d42a59f30ac``
+   * - ``build/babbler_vlc_fast/final.v``
+     - ``735ed28e9520a75721e9171a3efe333188d7787c69573ece1364bb7d2ac279ce``
+   * - ``build/views_fast/babbler_vlc.lef``, equal to ``views/babbler_vlc.lef``
+     - ``c183c0eab061d12fcf4ae30785b2f18e2dcbec4c3cf76343e50240b6bffda074``
+   * - ``views_fast/babbler_vlc_ss.lib``
+     - ``153cc523815f2eb08781f6447199e937fc242f75f3d3d3c3f61ebd778fe2bfc3``
+   * - ``views_fast/babbler_vlc_tt.lib``
+     - ``5b00bc21edbd94fbf136f4b6f5f67d30438d25c1cb4cac945b55ec00ee9cfd00``
+   * - ``views_fast/babbler_vlc_ff.lib``
+     - ``346c8c8181a3fe7e2a28f565b7d52e22ca380fc13042fe96e14503289e58a5d8``
+   * - ``views_fast/babbler_vlc_chains.rst``
+     - ``7222b9116be6d0857b4ca15952b5ac63c6b1cb3358265674b9badba75ceaf625``
+
+The grade's ``final.def`` and ``final.v`` equal those of the third run and of its whole sign-off at
+5dcef90 (record *Speed grade babbler_vlc_fast*). In the same build, releases 1.0.1 and 1.1 kept their
+checksums below: ``final.def`` 78bee3c1… and ``final.v`` 82bf9e5a… of release 1.0.1, ``final.def``
+84a8478e…, ``final.v`` 1b26ae1c… and synthesis 32f66012… of the ECO; their GDS files
+(368d989e… and e6382973…) differ from the earlier builds' only as the cell header dates do.
+
+Closed for release 1.2: the whole sign-off of the grade in three modes at SS, TT and FF, the own
+checks of its layout (scan shift and capture, clock insertion and skew, port registers, hold buffers,
+SLVT share, reset from X on the RTL and the final netlist), its views with their comparison and the
+abstract equal to release 1.0.1's, the sign-offs and own checks of releases 1.0.1 and 1.1 in the same
+run, CI. Open, as ``open:`` rows of ``signoff/pending`` that no check reads: the items of releases
+1.0.1 and 1.1 below, which hold for the grade alike, and ``open:fast-hold-reading``: the flow reads
+the worst FF hold 0.7 ps above sign-off, from the router's timer on the clock net of an SRAM, so an
+end that the flow sees within 0.7 ps of zero could pass the flow and miss at sign-off (record *Speed
+grade babbler_vlc_fast*, section Third run).
+
 Release 1.1
 -----------
 
