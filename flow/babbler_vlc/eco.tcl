@@ -12,7 +12,9 @@ set mode $::env(ECO_MODE)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set dir $::env(STAGE_DIR)
-set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0.0}]
+# an end whose hold the flow reads below the floor is a miss; a configuration may raise it (eco_hold_floor)
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR)
+                      : ([info exists eco_hold_floor] ? $eco_hold_floor : 0.0)}]
 set keep_places [expr {[info exists ::env(ECO_KEEP_PLACES)] ? $::env(ECO_KEEP_PLACES) : ""}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 

@@ -19,3 +19,10 @@ set electrical_free_ports {scan_en test_mode}
 
 # ECO stage, parasitics before the constraints, as sign-off reads them
 set parasitics_first 1
+
+# ECO stage, hold floor
+# On the same parasitics the router's timer reads hold up to 0.87 ps above sign-off's timer (every end
+# within 60 ps at FF in func, shift and capture on the third run's layout, the largest on SRAM inputs
+# behind the buffers that drive the SRAM clock pins), so an end that the flow reads under 1 ps is a
+# miss and is repaired to the hold margin.
+set eco_hold_floor 1.0
