@@ -594,7 +594,56 @@ at the pin, so the capture clock arrives 0.7 ps earlier than in sign-off's timer
 fast libraries both loaded, as in the ECO stage, the router's worst hold at FF was +6.31 ps as well.
 Both sessions ran their default delay calculation; the router has no other (asked for Arnoldi or
 PRIMA, it warns and keeps its own, and gave the same +6.31 ps). Only this worst path was compared;
-the difference on the other buffers that drive an SRAM's clock pin was not measured.
+the difference on the other buffers that drive an SRAM's clock pin was not measured in this session.
+
+Every end was compared next (scratch sessions at 23:03 on the same layout and SPEF, FF libraries
+alone, one session a mode and a timer): the hold slack of each end within 60 ps, from the router's
+timer and from OpenROAD 26Q2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ends in both lists
+     - router less OpenROAD 26Q2, largest (ps)
+     - smallest (ps)
+     - ends above +0.5 ps
+     - worst end, router / OpenROAD 26Q2 (ps)
+   * - ``func``
+     - 30,151
+     - +0.87
+     - -22.25
+     - 1,079
+     - +6.31 / +5.64
+   * - ``capture``
+     - 30,181
+     - +0.87
+     - -22.25
+     - 1,079
+     - +6.31 / +5.64
+   * - ``shift``
+     - 26,647
+     - +0.87
+     - -22.81
+     - 1,268
+     - +6.31 / +5.64
+
+The router's timer never read an end more than 0.87 ps above sign-off's timer; the largest
+differences are on the write data of the SRAMs of lane 4, behind the buffers that drive their clock
+pins, and on the other side it reads some ends up to 22 ps below. The router's lists hold more ends
+than the other's (30,608 in ``func`` and in ``shift``, 30,638 in ``capture``, where OpenROAD 26Q2
+lists 30,151, 26,647 and 30,181); only ends in both lists were compared, and why the router keeps the
+others within 60 ps was not looked into. From c3adae2 the grade's ECO stage takes an end
+that the flow reads under 1 ps of hold as a miss (``eco_hold_floor`` in its settings; the block and
+the ECO of release 1.1 keep 0), and repairs it to the 5 ps hold margin as before.
+A fresh clone of c3adae2, built with ``make gds views THREADS=8``, ``make nonref-build`` and ``make
+fast-gds fast-views`` (23:13 to 23:30), gave every layout's ``final.def`` and ``final.v`` as released:
+78bee3c1… and 82bf9e5a… for release 1.0.1, 84a8478e… and 1b26ae1c… (synthesis 32f66012…) for
+release 1.1, 4134d178… and 735ed28e… for the grade, and every file of ``views/``, ``views_nonref/``
+and ``views_fast/`` equal to the committed one. The grade's ``func`` pass found nothing to repair
+(worst hold +6.3 ps at FF), so the sign-offs and release runs of the three releases stand for
+c3adae2. A scratch ``func`` pass on the same routed layout with the floor at 7 ps counted 10 hold
+ends and added nine cells, so the setting is read.
 
 Whole sign-off of the third run
 -------------------------------

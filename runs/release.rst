@@ -156,7 +156,11 @@ run, CI. Open, as ``open:`` rows of ``signoff/pending`` that no check reads: the
 1.0.1 and 1.1 below, which hold for the grade alike, and ``open:fast-hold-reading``: the flow reads
 the worst FF hold 0.7 ps above sign-off, from the router's timer on the clock net of an SRAM, so an
 end that the flow sees within 0.7 ps of zero could pass the flow and miss at sign-off (record *Speed
-grade babbler_vlc_fast*, section Third run).
+grade babbler_vlc_fast*, section Third run). After the release, c3adae2 made the grade's ECO repair
+every end that the flow reads under 1 ps (the largest difference over every end within 60 ps was
+0.87 ps); a fresh clone of c3adae2 built all three layouts with the checksums above and every view
+equal to the committed one,
+so this record stands for c3adae2 as well.
 
 Release 1.1
 -----------
