@@ -159,8 +159,7 @@ end that the flow sees within 0.7 ps of zero could pass the flow and miss at sig
 grade babbler_vlc_fast*, section Third run). After the release, c3adae2 made the grade's ECO repair
 every end that the flow reads under 1 ps (the largest difference over every end within 60 ps was
 0.87 ps); a fresh clone of c3adae2 built all three layouts with the checksums above and every view
-equal to the committed one,
-so this record stands for c3adae2 as well.
+equal to the committed one, so this record stands for c3adae2 as well.
 
 Release 1.1
 -----------
