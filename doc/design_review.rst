@@ -279,3 +279,92 @@ The faults:
      - low
      - A table row with the flag at 0.
      - none in the block; the conformance check's parameter sets
+
+Power derivative
+----------------
+
+Before the RTL of the power derivative (release 1.3, ``babbler_vlc_lp``) was written, its plan (each
+SRAM's clock gated by its own ``ce`` in the memory wrappers, the gate beside its SRAM) was worked
+through eight cases from the specification, the plan and the SRAM and gate models alone. Two cases
+failed outright and one broke a rule of the specification. Case D3 was then seen
+in the first trial layout, before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The enable now sets up at the gate's latch, whose clock pin sees the edge one buffer before the
+       SRAM pin did, with 34 to 66 ps of setup at SS. A late ``ce`` loses the edge while ``ce_in`` is
+       high, so a write is dropped and a read returns stale data, which no zero-delay simulation
+       shows.
+     - high
+     - The gate's clock pin takes the place of the last buffer's input, so the check moves by one
+       buffer delay only, and the gating check is timed like any setup check.
+     - sign-off ``slack`` of ``babbler_vlc_lp`` in every mode and corner (gating checks included)
+   * - D2
+     - A read in cycle n whose data is used in n+3 while the SRAM is idle in n+1 and n+2. In release
+       1.0.1 edges arrive with ``ce_in`` low and ``rd_out`` holds; now no edge arrives.
+     - holds
+     - ``ce_in`` stays on ``ce``, so the SRAM still acts only on an enabled edge.
+     - the locked testbench on the derivative's RTL and sign-off ``gatesim`` on its final netlist
+   * - D3
+     - The kit's ICGx2 of the clock-gate wrapper drives the SRAM clock pin (25 fF) in about 80 ps
+       against about 20 ps for the BUFx12f it replaces. The SRAM pins lose their lead over the
+       registers that the fakeram input hold needs: the first trial tree put them at 281 to 303 ps
+       against a register median of 256 ps at SS, and hold repair at the tree stage took 6,631 cells
+       against 2,891.
+     - high
+     - The flow sizes each SRAM's gate to ICGx8DC (about 30 ps into 27 fF) as it places it beside the
+       pin, in place of the buffer.
+     - the tree report of ``make lp-cts``, ``make lp-check-own`` (clock tree) and sign-off
+       ``clocks``
+   * - D4
+     - Hold from SRAM outputs to their capture registers at FF with the SRAM clock later than before.
+     - holds
+     - none; ``rd_out`` moves at least about 196 ps after the SRAM's edge
+     - sign-off ``slack`` at FF
+   * - D5
+     - With the gate's test enable tied low, the SRAM clocks in ``shift`` follow ``ce`` from the
+       shifting registers. That works, but the specification has every clock gate take its test
+       enable on ``scan_en``.
+     - medium
+     - The derivative's wrappers have a ``test_en`` port, which its top level ties to ``scan_en``
+       like the lane gates. In ``capture`` the gates follow ``ce``.
+     - ``make lp-check-own`` (scan shift and capture), sign-off ``slack`` in ``shift`` and
+       ``capture``
+   * - D6
+     - From an unknown state the gate's latch holds X, and the SRAM sees X edges until ``ce`` is
+       known.
+     - low
+     - none; the SRAM acts on no edge with ``ce_in`` unknown, and the latch loads a known ``ce`` in
+       the first low phase after reset drives it
+     - ``make lp-check-own`` (reset from X on the RTL and the final netlist)
+   * - D7
+     - The whole saving is SRAM clock-pin energy, which a power check sees only if each SRAM clock
+       pin carries its simulated activity and not a default clock activity.
+     - medium
+     - none in the design; the power check annotates every pin from its gate-level run of the
+       workload.
+     - sign-off ``power``, with its list of unannotated pins read for the 21 SRAM clock pins
+   * - D8
+     - The derivative's wrappers have the block's module names, so a flow that takes the block's file
+       list builds ungated SRAMs without an error.
+     - medium
+     - The derivative's tree stage stops when any SRAM clock pin has no gate of its own.
+     - the tree stage of ``make lp-gds``
+   * - D9
+     - The gate narrows the SRAM's high clock phase by its uneven rise and fall.
+     - low
+     - none
+     - sign-off ``slack`` (pulse width)
+   * - D10
+     - Banks that wake together draw bursts of current that a static drop analysis does not see.
+     - low
+     - none; a dynamic drop analysis is not run
+     - not covered; listed as open
