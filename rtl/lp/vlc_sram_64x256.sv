@@ -1,0 +1,30 @@
+module vlc_sram_64x256 (
+  input  logic         clk,
+  input  logic         test_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic macro_clk;
+
+  // the macro acts on no edge with ce low
+  vlc_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
