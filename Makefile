@@ -62,7 +62,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # global placement, scan stitching, timing-driven placement and legalization
 PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl \
-	$(SETUP) flow/$(TOP)/place.tcl $(CONSTRAINTS)
+	flow/lib/spares.tcl $(SETUP) flow/$(TOP)/place.tcl $(CONSTRAINTS)
 $(BUILD)/placed.stamp: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),)
 

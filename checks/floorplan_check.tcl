@@ -313,7 +313,7 @@ foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match ${scan_flop}* $master]} {
         dict set scan_flops [$inst getName] 0
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match spare_* [$inst getName]]} {
         lappend faults "[$inst getName] is a plain $master"
     }
 }

@@ -126,7 +126,8 @@ def main():
     instances = parse_netlist(netlist)
     loads, drivers = index(instances)
     scan_flops = {n for n, (m, _) in instances.items() if SCAN_FLOP.match(m)}
-    plain = sorted(n for n, (m, _) in instances.items() if PLAIN_FLOP.match(m))
+    # spare flops for metal-only ECOs stay off the chains
+    plain = sorted(n for n, (m, _) in instances.items() if PLAIN_FLOP.match(m) and not n.startswith("spare_"))
     if plain:
         fail(f"{len(plain)} flops or latches without scan, such as {plain[0]}")
     placed, chains = {}, []

@@ -13,8 +13,34 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# Placement leaves the first buffer of these inputs up to 100 um from the pin, and that wire shows in the
+# abstract's input models as a transition that the models do not carry. The buffer goes to its pin.
+set pinned_buffers {}
+if {[info exists pinned_port_buffers]} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {![regexp $pinned_port_buffers [$bterm getName]]} continue
+        set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set buffer [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "input [$bterm getName] does not drive one buffer"
+        }
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        lappend pinned_buffers $buffer
+    }
+}
+
 # SRAM clock pins stay off the tree while it is built
 set macro_clocks [detach_macro_clocks clk]
+if {[info exists sram_gate_cell]} {
+    if {[llength $macro_clocks]} {
+        error "[llength $macro_clocks] SRAM clock pins have no gate of their own"
+    }
+    set macro_clocks [detach_macro_gates clk]
+}
 
 # trunk: a root buffer at the clk pin, a tap over each of the north row, the south row and the east region
 set east_x [expr {$core_margin + ($context_x + $context_row_width + $buffer_x) / 2}]
@@ -60,15 +86,38 @@ foreach pin $macro_clocks {
 }
 dict for {region pins} $macro_regions {
     set tap [lindex $tap_nets [lsearch -glob [lmap net $tap_nets { $net getName }] clk_tap_$region*]]
+    set branch_pins {}
     foreach pin $pins {
+        set gate [driving_gate $pin]
+        if {$gate eq ""} {
+            lappend branch_pins $pin
+            continue
+        }
+
+        # the SRAM's own gate takes the place of its buffer, at that buffer's strength
+        set master [[ord::get_db] findMaster $sram_gate_cell]
+        $gate swapMaster $master
+        lassign [beside_pin $pin $macro_halo] x y
+        set units [$block getDbUnitsPerMicron]
+        $gate setLocation [expr {round($x * $units - [$master getWidth] / 2)}] \
+            [expr {round($y * $units - [$master getHeight] / 2)}]
+        $gate setPlacementStatus PLACED
+        lappend branch_pins [$gate findITerm CLK]
+    }
+    foreach pin $branch_pins {
         $pin connect $tap
     }
-    buffer_loads $pins $macro_branch_cell clk_macro_$region
-    foreach pin $pins {
-        buffer_loads [list $pin] $macro_clock_cell clk_macro [beside_pin $pin $macro_halo]
+    buffer_loads $branch_pins $macro_branch_cell clk_macro_$region
+    foreach pin $branch_pins {
+        if {![is_clock_gate $pin]} {
+            buffer_loads [list $pin] $macro_clock_cell clk_macro [beside_pin $pin $macro_halo]
+        }
     }
 }
 detailed_placement
+foreach buffer $pinned_buffers {
+    $buffer setPlacementStatus FIRM
+}
 
 # After the tree the port budgets count from the registers' mean arrival: read the constraints again.
 set ::clock_tree_built 1

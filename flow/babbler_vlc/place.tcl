@@ -2,6 +2,7 @@ source flow/lib/load.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/babbler_vlc/setup.tcl
 
 read_views
@@ -17,6 +18,14 @@ stitch_scan_chains $scan_flop [list [list clk $core_chains 0] [list sys_clk $reg
 global_connect
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Spare cells for metal-only ECOs, where a configuration asks for them. They go in after the last global
+# placement, which would otherwise pull each group apart, and detailed placement legalizes them.
+if {[info exists spare_share]} {
+    insert_spares $spare_share $spare_mix {*}$spare_ties clk $scan_flop
+    global_connect
+}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -13,6 +13,37 @@ proc detach_macro_clocks {port} {
     return $pins
 }
 
+# take off a clock net the gates that each clock one SRAM alone; returns the SRAM clock pins behind them
+proc detach_macro_gates {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![is_clock_gate $iterm]} continue
+        set loads [lmap load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            expr {[$load isOutputSignal] ? [continue] : $load}
+        }]
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            $iterm disconnect
+            lappend pins [lindex $loads 0]
+        }
+    }
+    return $pins
+}
+
+# the gate that drives a clock pin, or empty
+proc driving_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [is_clock_gate $driver]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
 # the loads of a net by region: a dict of region name and iterms
 proc loads_by_region {net region_of} {
     set regions {}

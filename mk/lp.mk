@@ -1,0 +1,41 @@
+# power derivative babbler_vlc_lp: the block's flow at 979.2 MHz on its own file list, in which each SRAM
+# wrapper gates the SRAM's clock, with its own settings
+
+LP := $(TOP)_lp
+LP_BUILD := build/$(LP)
+# four threads whatever the block's build uses, so that the derivative's layout repeats exactly
+LP_THREADS ?= 4
+LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=design_lp.json \
+	FLOW_SETTINGS=flow/$(LP)/settings.tcl THREADS=$(LP_THREADS) PIN_TABLE=views/$(TOP)_pins.rst
+
+.PHONY: lp-synth lp-place lp-cts lp-groute lp-route lp-eco lp-gds lp-check-own lp-picture lp-equivalence \
+	lp-check-floorplan lp-check-spares lp-check-spares-bad
+
+lp-synth lp-place lp-cts lp-groute lp-route lp-eco lp-gds lp-equivalence lp-check-floorplan:
+	$(LP_FLOW) $(patsubst lp-%,%,$@)
+
+# spare groups on the placed layout, and the check failing on copies without them
+lp-check-spares lp-check-spares-bad: lp-place
+	$(LP_FLOW) $(patsubst lp-%,%,$@) CHECK_DIR=build/checks_lp
+
+# reset from X on the derivative's RTL and final netlist
+lp-check-own:
+	$(LP_FLOW) check-own CHECK_DIR=build/checks_lp RESET_NETLIST=$(LP_BUILD)/final.v
+
+# Pins and outline are release 1.0.1's, so the abstract must come out as its own, header line included.
+LP_VIEWS := build/views_lp
+.PHONY: lp-views lp-views-update
+
+lp-views:
+	$(LP_FLOW) views VIEWS_DIR=$(LP_VIEWS) VIEWS_TARGET="make lp-views-update" VIEWS_LEF_TARGET="make views-update"
+	@cmp $(LP_VIEWS)/$(TOP).lef views/$(TOP).lef && cmp $(LP_VIEWS)/$(TOP)_pins.rst views/$(TOP)_pins.rst \
+		|| { echo "lp-views: the abstract or pin table differs from release 1.0.1's"; exit 1; }
+	@echo "lp-views: abstract and pin table equal release 1.0.1's"
+
+lp-views-update: lp-views
+	mkdir -p views_lp
+	cp $(foreach corner,$(VIEW_CORNERS),$(LP_VIEWS)/$(TOP)_$(corner).lib) $(LP_VIEWS)/$(TOP)_chains.rst views_lp/
+
+# the derivative's routed picture, cells coloured by unit
+lp-picture:
+	$(LP_FLOW) picture-routed PICTURE_DEF=$(LP_BUILD)/final.def PICTURE_PNG=runs/$(LP)_routed.png
