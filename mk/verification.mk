@@ -53,26 +53,28 @@ model:
 	sh model/murphi/run.sh build/murphi
 
 # Every stage from the RTL to the GDS and the views of release 1.0.1, the ECO nonref on that layout with
-# its GDS and views, and the speed grade with its GDS and views; then the whole sign-offs, the two
-# releases side by side on seven cores each and the speed grade after them on fourteen, and the own
-# checks of the three layouts. SIGNOFF_FLAGS=--record renews every configuration's rows of
-# runs/signoff.csv.
+# its GDS and views, and the speed grade and the power derivative with theirs; then the whole sign-offs,
+# two side by side on seven cores each, the two releases first, and the own checks of the four layouts.
+# SIGNOFF_FLAGS=--record renews every configuration's rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES_$(TOP) ?= 0-6
 SIGNOFF_CORES_$(TOP)_nonref ?= 7-13
-SIGNOFF_CORES_$(TOP)_fast ?= 0-13
+SIGNOFF_CORES_$(TOP)_fast ?= 0-6
+SIGNOFF_CORES_$(TOP)_lp ?= 7-13
 SIGNOFF_THREADS_$(TOP) ?= 7
 SIGNOFF_THREADS_$(TOP)_nonref ?= 7
-SIGNOFF_THREADS_$(TOP)_fast ?= 14
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref $(TOP)_fast
+SIGNOFF_THREADS_$(TOP)_fast ?= 7
+SIGNOFF_THREADS_$(TOP)_lp ?= 7
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref $(TOP)_fast $(TOP)_lp
 
-# three side by side need more memory than the machine has
+# two side by side peaked at 45.6 GB of the machine's 47 GB, so never three
 SIGNOFF_FIRST := $(TOP) $(TOP)_nonref
-SIGNOFF_SECOND := $(TOP)_fast
+SIGNOFF_SECOND := $(TOP)_fast $(TOP)_lp
 
 SIGNOFF_CHECKS_$(TOP) := check-own
 SIGNOFF_CHECKS_$(TOP)_nonref := check-own-nonref
 SIGNOFF_CHECKS_$(TOP)_fast := fast-check-own
+SIGNOFF_CHECKS_$(TOP)_lp := lp-check-own
 
 # started a minute apart, so that two do not read the layout at the same time
 define signoff_start
@@ -84,6 +86,7 @@ signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory nonref-build
 	$(MAKE) --no-print-directory fast-gds fast-views
+	$(MAKE) --no-print-directory lp-gds lp-views
 	@mkdir -p build/logs
 	@status=0; echo "signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(config) on cores $(SIGNOFF_CORES_$(config)),)" \
 		"logs in build/logs"; \
