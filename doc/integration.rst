@@ -467,3 +467,77 @@ power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.83%
 on VSS (11.5 mV), worst at the header memory in the west of the middle band
 as before, which leaves the chip's grid 1.02% and 1.17% of the 3% per
 rail (whole sign-off of the grade's layout at 5dcef90).
+
+Power derivative
+----------------
+
+The power derivative ``babbler_vlc_lp`` runs the function of release 1.0.1 at 979.2 MHz with each
+SRAM's clock gated by its own chip enable, which takes the block from 163.9 to about 111 mW on the
+workload at SS. It is a layout of its own in release 1.0.1's outline and with its pins: the LEF and
+pin table that ``make lp-views`` writes must equal ``views/babbler_vlc.lef`` and
+``views/babbler_vlc_pins.rst`` byte for byte, so the pins, keep-out and supply straps above stand.
+The port budgets and clocks are release 1.0.1's. Its Liberty models and chain table are in
+``views_lp/`` and its GDS is ``build/babbler_vlc_lp/babbler_vlc.gds`` from ``make lp-gds``. It
+carries 900 spare cells for metal-only changes (run record *Floorplan at six lanes*, section Spare
+cells of the power derivative), and every scan input's first buffer lies at its pin.
+
+The SRAMs see the clock only on cycles with their ``ce`` asserted, in ``func`` and ``capture``. In
+``shift`` the gates are open, as the lane gates are, since their test enable is ``scan_en``.
+
+The figures below are from the derivative's second layout at 594ee88 (run record *Power derivative
+babbler_vlc_lp*), its views against those of release 1.0.1, at the comparison's 0 ps transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - 1.0.1, SS
+     - derivative, SS
+     - 1.0.1, FF
+     - derivative, FF
+   * - ``clk`` insertion in the model
+     - 212.9 to 286.0
+     - 216.0 to 286.8
+     - 143.6 to 185.8
+     - 144.5 to 192.8
+   * - ``sys_clk`` insertion in the model
+     - 55.0 to 67.2
+     - 55.6 to 65.2
+     - 33.3 to 40.8
+     - 33.4 to 40.1
+   * - ``q_data`` setup arcs
+     - -57.7 to -16.4
+     - -99.3 to -29.4
+     - -69.9 to -52.4
+     - -86.9 to -54.3
+   * - ``q_data`` hold arcs
+     - 105.9 to 139.3
+     - 113.1 to 175.9
+     - 105.3 to 121.8
+     - 106.5 to 136.7
+   * - ``m_axis_tdata`` clock to output, latest
+     - 399.3 to 433.9
+     - 394.8 to 419.3
+     - 235.8 to 250.0
+     - 231.4 to 242.7
+   * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
+     - 554.8, 544.7, 516.4
+     - 512.6, 536.6, 534.8
+     - 334.4, 330.3, 316.2
+     - 303.5, 314.6, 312.6
+   * - ``cfg_rdata`` clock to output (``sys_clk``), latest
+     - 393.4 to 481.8
+     - 372.2 to 476.8
+     - 194.1 to 232.4
+     - 186.5 to 242.6
+
+The ``q_data`` hold arcs grow by up to 37 ps at SS and 15 ps at FF, so the chip must hold ``q_data``
+that much longer after the ``clk`` edge than for release 1.0.1. The other arcs stay within the
+release's budgets. ``make lp-check-own`` on the derivative's final layout gives 251.5 to 313.3 ps of
+``clk`` insertion at SS (skew 61.9 ps, the port registers within 8.0 ps of the mean) against 244.6 to
+312.4 ps (67.8 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
+
+On the workload at 1021 ps the derivative takes 111.09 mW at SS (``signoff run
+signoff/babbler_vlc_lp.toml --only power`` on the second layout), against 163.9 mW for release 1.0.1
+with the same estimate of the SRAMs' power; 85.0 mW of it are the powers that the limits state for
+the SRAMs whatever their activity.

@@ -245,6 +245,28 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,011
      - 96,630
+   * - power derivative, the wrapper's ICGx2 at each SRAM pin, four threads
+     - 2026-12-22
+     - 035181d+
+     - clock tree (later stages not recorded)
+     - +32.4
+     - 0
+     - +5.2
+     - 
+     - 
+     - 14,003
+     - 98,054
+   * - power derivative, ICGx8DC at each SRAM pin, scan_in buffers at their pins, spare cells, four threads
+     - 2026-12-22
+     - 594ee88
+     - ECO, GDS, views
+     - +52.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 14,075
+     - 98,509
 
 Records
 -------
@@ -279,7 +301,8 @@ Records
    * - ``views.rst``
      - the hand-off views, their read-back check and the models against the block
    * - ``release.rst``
-     - releases 1.0, 1.0.1, 1.1 and 1.2: commands, verdicts and checksums
+     - releases 1.0, 1.0.1, 1.1 and 1.2: commands, verdicts, checksums, and targets against results,
+       the goal of release 1.3, and the make targets
    * - ``eco_nonref.rst``
      - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
        whole sign-off
@@ -287,8 +310,13 @@ Records
      - the speed grade at 907.7 ps: release 1.0.1 timed at the new period by cause, the plan, the
        flow's parasitics against sign-off's and their calibration, the grade's runs and its whole
        sign-offs
+   * - ``babbler_vlc_lp.rst``
+     - the power derivative: release 1.0.1's power by kind and unit, the SRAMs' accesses, the plan, the
+       SRAM clock gates and their size, power, the scan inputs and the models at 40 ps
 
 ``babbler_vlc_placed.png`` is the placed layout of the last run in the table before the speed grade's
 rows, without wires, and ``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit,
 the SRAMs and the channels between them, and the signal wires of M2 to M7 as a faint overlay
-(``picture.rst``).
+(``picture.rst``). ``babbler_vlc_small.png`` is the routed picture scaled to 600 pixels wide by
+``make picture-small``. ``babbler_vlc_fast_routed.png`` and ``babbler_vlc_lp_routed.png`` are the
+routed layouts of the speed grade and the power derivative (``make fast-picture``, ``make lp-picture``).

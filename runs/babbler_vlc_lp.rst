@@ -143,3 +143,161 @@ Plan
    * - Clock tree power (trunk, buffer sizes)
      - under 2 mW of the 5.87 mW
      - only if the first lever leaves the goal missed
+
+The design review of the plan (*BABBLER-VLC design review*, section Power derivative) changed it in two
+places before the RTL: the gates take their test enable on ``scan_en`` like the lane gates (D5), and
+the tree stage stops when an SRAM clock pin has no gate of its own (D8). Case D3 was left to the first
+layout, which showed it.
+
+First layout, the wrapper's gate at the pin
+-------------------------------------------
+
+``make lp-eco`` at the RTL of a295d58, with the tree stage hanging each SRAM's gate, the kit's ICGx2 of
+``vlc_clock_gate``, on the SRAM branch beside its pin in place of the BUFx12f of release 1.0.1. The
+ICGx2 drives the 25 fF clock pin in about 80 ps against about 20 ps for the buffer, so the SRAM pins
+came late and the fakeram input hold (about 50 ps) took the difference from hold repair. From the tree
+stage's report at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 (``make signoff`` at 7601458)
+     - ICGx2 at the pin
+     - ICGx8DC at the pin
+   * - register clock arrival, median
+     - 265.9 ps
+     - 256.1 ps
+     - 259.1 ps
+   * - SRAM clock pins
+     - 237.3 to 253.3 ps
+     - 281.3 to 302.7 ps
+     - 243.9 to 267.5 ps
+   * - hold cells added at the tree stage
+     - 2,891
+     - 6,631
+     - 5,929
+
+The tree stage now swaps each SRAM's gate to ICGx8DC as it places it (``sram_gate_cell``), the same
+latch and gate with a driver that takes the pin in about 30 ps. The SRAM pins come back to within 15
+ps before and 8 ps after the register median. Hold repair still adds about twice the cells of release
+1.0.1, because the SRAM pins lost most of their lead, but ends at 4.04% of the cell area.
+
+Second layout
+-------------
+
+``make lp-gds lp-views-update lp-picture`` at 594ee88 with four threads: synthesis 972b3c7f…,
+``final.def`` 0c599eda…, ``final.v`` 98228492…, GDS 0e63ee4c… (first eight hex digits of SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - derivative
+   * - cells after synthesis
+     - 83,052
+     - 82,836
+   * - global route, setup WNS at SS and hold WNS at FF (flow's timer)
+     - +30.2 ps, +7.3 ps
+     - +37.9 ps, +8.6 ps
+   * - routed, setup and hold (flow's timer)
+     - +48.0 ps, +8.1 ps
+     - +52.3 ps, +4.3 ps
+   * - cells placed, after the ECO
+     - 96,079
+     - 98,509 (900 spares and 180 tie cells among them)
+   * - ``clk`` insertion and skew (``make lp-check-own``)
+     - 244.6 to 312.4 ps, 67.8 ps
+     - 251.5 to 313.3 ps, 61.9 ps
+   * - port registers around the mean arrival
+     - 8.4 ps
+     - 8.0 ps
+   * - hold buffers
+     - 2.56% of the cell area
+     - 4.04%
+   * - scan, reset from X
+     - pass
+     - pass (17 chains, 16,408 registers capture)
+
+Global route left 35 local congestion markers against 7 for release 1.0.1, 11 of them within 5 um of
+a spare cell, and detailed routing ended with no violation. The derivative's own checks, its
+floorplan check and ``make lp-check-spares`` passed on this layout,
+and the abstract and pin table that ``make lp-views`` wrote equal release 1.0.1's byte for byte.
+
+Power
+-----
+
+``signoff run signoff/babbler_vlc_lp.toml --only power -j 4`` on the second layout gives **111.09 mW**
+against 163.95 mW for release 1.0.1, by the same breakdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.0.1 (mW)
+     - derivative (mW)
+     - saving (mW)
+   * - SRAM clock pins, typical view
+     - 55.40
+     - 2.55
+     - 52.85
+   * - SRAM stated power
+     - 85.00
+     - 85.00
+     - 0
+   * - SRAM leakage
+     - 2.71
+     - 2.71
+     - 0
+   * - registers
+     - 12.43
+     - 12.59
+     - -0.16
+   * - clock tree (with the 21 SRAM gates, 0.04 mW)
+     - 5.87
+     - 5.64
+     - 0.23
+   * - combinational logic
+     - 2.21
+     - 2.20
+     - 0.01
+   * - hold buffers
+     - 0.09
+     - 0.12
+     - -0.03
+   * - standard-cell leakage
+     - 0.25
+     - 0.27
+     - -0.02
+   * - block
+     - 163.95
+     - 111.09
+     - 52.86
+
+The first lever saved 52.85 mW against the 52.9 mW expected, so the other two levers were not used.
+The SRAM clock pins toggle on 1.7% (context memories) to 12.5% (slice buffer) of the cycles in the
+check's activity, the shares of their ``ce``, and its list of pins without annotated activity is
+empty (design review D7). The registers gain the 180 spare flops.
+
+Scan inputs and the models at 40 ps
+-----------------------------------
+
+In release 1.0.1 the first buffer of each ``scan_in`` pin lies up to 100 um from its pin (24.1 fF of
+wire at ``scan_in[2]``), so the block's delay from the pin grows with the transition there while the
+models' tables leave that growth out, and nine setup arcs of ``scan_in`` are up to 3.8 ps optimistic at
+a 40 ps data transition (*Hand-off views*, section Open). The derivative's tree stage moves each of
+these buffers to its pin and fixes it there (``pinned_port_buffers``). ``make views`` on the second
+layout with ``VIEWS_TRANSITIONS="0 0 40 0 0 40 40 40"`` into ``build/views_lp_t40`` then compared
+4,132 figures at each corner and passed at SS, TT and FF. The scan inputs' setup margins lie within
+-0.05 to 0.00 ps, the models' rounding, at every corner:
+
+.. code-block:: text
+
+   compare ss: PASS, 4132 figures at 0/0, 0/40, 40/0, 40/40 ps, setup -0.05 (scan_in[13]), hold -0.00 (q_data[0]), late +0.11 (cfg_rdata[4]), early -0.00 (cfg_rdata[2]), 0 failed
+   compare tt: PASS, 4132 figures at 0/0, 0/40, 40/0, 40/40 ps, setup -0.05 (scan_in[10]), hold -0.01 (q_data[190]), late -0.00 (cfg_rdata[4]), early -0.00 (cfg_rdata[23]), 0 failed
+   compare ff: PASS, 4132 figures at 0/0, 0/40, 40/0, 40/40 ps, setup -0.05 (scan_in[10]), hold -0.01 (q_data[245]), late +0.01 (cfg_rdata[11]), early +0.00 (cfg_rdata[29]), 0 failed
+
+Nothing stays optimistic in the derivative's models at these transitions. Releases 1.0.1, 1.1 and 1.2
+keep their layouts, so their row in the pending list stays open. The block's own hold in the FF views
+session is +2.5 ps (+4.9 ps for release 1.0.1).

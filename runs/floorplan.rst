@@ -157,3 +157,96 @@ The check tolerates cells beside a macro, north or south of it, and fails only w
 behind the macro's back edge.
 
 The global route over this floorplan has no overflow (``route.rst``).
+
+Spare cells of the power derivative
+-----------------------------------
+
+The power derivative (``babbler_vlc_lp``) carries spare cells for metal-only ECOs, about 1% of its
+standard cells: 900 cells in 90 groups of ten, each group with a TIELO and a TIEHI of its own, in the
+layout of ``make lp-gds``. The place stage puts them in after the timing-driven global placement (which
+would otherwise pull each group apart), in proportion to each unit's registers and at least one group to
+a unit, at the register nearest the middle of each part of the unit's area. Detailed placement then
+legalizes them. Every input is tied: the NAND2 inputs to the group's TIEHI, so that an ECO finds a
+constant 1 in every group, and all others to its TIELO. Outputs are left open and every cell is RVT.
+The gates and tie cells are dont_touch. The flops are not, because the tree builder cannot connect a
+dont_touch flop's clock pin, so they hang on ``clk`` as ordinary sinks of the tree. With D constant and
+QN open the timer finds no path to or from them, and they are on no scan chain. Spare instances are
+named ``spare_<unit>_g<n>_<cell>``, which the scan checks use to leave them off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - in the block
+     - use
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 180
+     - any function as NAND trees, an inverter with one input at 1
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 180
+     - OR and AND terms without another inverter
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 180
+     - polarity fixes and multiplexer selects
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 90
+     - a longer wire after a change, or delay for hold
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 90
+     - a 2:1 multiplexer with an inverter on the select, since the library has no MUX2
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - 180
+     - a pipeline stage or a state bit on ``clk``, without scan
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - 90 each
+     - the group's constants, not counted as spares
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - groups
+   * - ``g_lane[0]``, ``g_lane[1]``
+     - 1,415 each
+     - 8 each
+   * - ``g_lane[2]`` to ``g_lane[5]``
+     - 1,415 each
+     - 7 each
+   * - ``u_ingress``
+     - 3,415
+     - 18
+   * - ``u_header``
+     - 1,969
+     - 11
+   * - ``u_nal_writer``
+     - 867
+     - 5
+   * - ``u_packer``
+     - 734
+     - 4
+   * - ``u_mb_control``
+     - 466
+     - 2
+   * - ``u_slice_header``
+     - 138
+     - 2
+   * - ``u_regs``, ``u_cdc``, ``u_rst_sync``, ``u_sys_rst_sync``
+     - 256, 130, 2, 2
+     - 1 each
+
+``make lp-check-spares`` (``checks/spare_check.py``) holds the count within 15% of 1% of the standard
+cells, a group within 10 um of some register of every unit, every spare input on its own group's tie
+net, every spare flop's clock on ``clk`` and no spare output connected. ``make lp-check-spares-bad``
+runs it on two copies of the placed DEF and passes only if it fails on both: one without any spare
+(``count 0 outside 770 to 1042``) and one without the group of ``u_sys_rst_sync`` (``no group in the
+region of 1 of 16 units: u_sys_rst_sync``). The 10 um test shows that each unit has a group beside its
+registers, not that the groups are shared in proportion, because units interleave.

@@ -209,3 +209,11 @@ output stages in the middle band beside the packer's lane select, and lane 3 is 
    clock tree                             938      938        0      153.9
    hold buffers                          5494     5494        0      454.0
    other                                  707        0        0       40.7
+
+Small copy
+----------
+
+``babbler_vlc_small.png`` is the release 1.0.1 picture scaled to 600 x 416 pixels (Lanczos) by ``make
+picture-small``, which runs ffmpeg on ``babbler_vlc_routed.png``. The copy was made with ffmpeg 7.1.6
+and has the SHA-256 ``88d590a5cdf537d4844dab1a36af8ec3ea6425e874c42b6ddb1940a62890090e``. The same
+command gave the same file twice.

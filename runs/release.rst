@@ -1,6 +1,16 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the power derivative ``babbler_vlc_lp`` of release 1.0.1, at 979.2 MHz (1.021 ns) in
+the outline and with the pins of release 1.0.1. It is judged on locked limits that are those of
+``babbler_vlc`` with one goal added, at most 120 mW at SS on the workload at 1,021 ps, against
+163.9 mW for release 1.0.1. It is not signed off yet. When its run is made, its commands, verdicts,
+checksums and results are entered here and in the column of release 1.3 in *BABBLER-VLC*, section
+Results.
+
 Release 1.2
 -----------
 
@@ -9,6 +19,90 @@ Release 1.2 is the speed grade ``babbler_vlc_fast``: the function of release 1.0
 1.0.1, built by ``make fast-gds`` with the constraints in ``constraints/babbler_vlc_fast/`` and the
 settings in ``flow/babbler_vlc_fast/``, and judged by ``signoff/babbler_vlc_fast.toml`` on the locked
 limits of the grade. One ``make signoff`` builds and signs off it beside releases 1.0.1 and 1.1.
+
+The grade is for parts that code eighteen 1080p30 streams. Its mode constraints change only the core
+period, and the port budgets stay release 1.0.1's in nanoseconds. Synthesis runs at the new period
+with SLVT cells allowed, the flow's parasitics are extracted by sign-off's extractor, and the layout
+is built in ``build/babbler_vlc_fast``. Its LEF and pin table equal release 1.0.1's byte for byte, and
+its Liberty models and chain table are in ``views_fast/``. The reading of release 1.0.1 at the new
+period, the plan, the calibration of the extraction and the grade's runs are in record *Speed grade
+babbler_vlc_fast*, and its routed layout by unit is ``runs/babbler_vlc_fast_routed.png``.
+
+Targets and results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row comes from the ``make signoff`` at 7601458 below: the grade's sign-off, and for the rows
+whose check names a ``make check-`` target, its ``make fast-check-own``. The figures equal those of the
+grade's first recording sign-off at 5dcef90 (record *Speed grade babbler_vlc_fast*, section Whole
+sign-off of the third run), which also gives the leakage of the same layout, 3.28 mW. Figures that
+rest on the SRAM abstracts are estimates (section Release 1.0.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - speed grade
+     - check
+   * - setup slack at SS, ``func``
+     - >= 0 at 907.7 ps
+     - +54.5 ps
+     - ``slack``
+   * - hold slack at FF, every mode
+     - >= 0
+     - +5.6 ps
+     - ``slack``
+   * - LEF and pin table
+     - release 1.0.1's, byte for byte
+     - equal
+     - ``make fast-views``, ``rebuilt``
+   * - port budgets
+     - release 1.0.1's in ns
+     - met in every mode
+     - ``sdc``, ``slack``
+   * - clock insertion, skew
+     - 350 ps, 80 ps
+     - 245.8 to 315.9 ps, 70.2 ps
+     - ``make check-clocks``
+   * - port registers around the mean arrival
+     - 30 ps
+     - 6.5 ps
+     - ``make check-clocks``
+   * - hold buffers, SLVT share
+     - under 10% of cell area, at most 25% of cells
+     - 3.24%, 4.77%
+     - ``make check-cells``
+   * - signal layers
+     - M1 to M7
+     - M2 to M7
+     - ``routing``
+   * - static IR drop at SS, per rail
+     - 3%
+     - 1.98% VDD, 1.83% VSS
+     - ``ir``
+   * - power, workload at 907.7 ps, SS
+     - none
+     - 184.8 mW (release 1.0.1: 163.9 mW at 1021 ps)
+     - ``power``
+   * - sustained throughput, 128 macroblocks
+     - at most 32,000 cycles
+     - 29,989 cycles
+     - ``bench`` (``test=workload``)
+   * - scan shift and capture at 100 MHz
+     - every chain, every register
+     - 17 chains, 16,408 registers, 0 wrong
+     - ``make check-scan``, ``slack`` in ``shift`` and ``capture``
+   * - reset from X
+     - control outputs known
+     - passed on the RTL and the final netlist
+     - ``make check-reset-x``
+   * - cells after synthesis, placed
+     - ceiling 166,000
+     - 82,169, 96,630
+     - ``size``, ``placement``
+
+Runs of release 1.2
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +252,10 @@ the worst FF hold 0.7 ps above sign-off, from the router's timer on the clock ne
 end that the flow sees within 0.7 ps of zero could pass the flow and miss at sign-off (record *Speed
 grade babbler_vlc_fast*, section Third run). After the release, c3adae2 made the grade's ECO repair
 every end that the flow reads under 1 ps (the largest difference over every end within 60 ps was
-0.87 ps); a fresh clone of c3adae2 built all three layouts with the checksums above and every view
-equal to the committed one, so this record stands for c3adae2 as well.
+0.87 ps, and the worst end reads +6.3 ps in the flow against +5.6 ps at sign-off, at FF). A fresh
+clone of c3adae2 built all three layouts with the checksums above and every view equal to the
+committed one, so this record stands for c3adae2 as well. The floor rests on that one layout's
+comparison.
 
 Release 1.1
 -----------
@@ -168,6 +264,128 @@ Release 1.1 of ``babbler_vlc`` is release 1.0.1 with the functional ECO ``nonref
 ``make nonref-build`` makes on the final database of release 1.0.1, with the patched RTL of
 ``eco/nonref/rtl.patch`` on the frozen RTL of 5b9fb64. Its sign-off configuration is
 ``signoff/babbler_vlc_nonref.toml``. One ``make signoff`` builds and signs off both releases.
+
+The ECO lets the encoder core mark P pictures as non-reference: header byte 0x01, no
+dec_ref_pic_marking in the slice header, and the slice-size rule on the shorter header
+(*BABBLER-VLC interface*, section Header record). It was made on the final database of release 1.0.1
+with 41 cells added, 12 removed and 30 resized in place, none moved and 210 nets routed again, and the
+ports, pins, outline and every other cell were held. The change itself, its review, patches and
+record are in ``eco/nonref/`` and in record *ECO nonref on the released layout*.
+
+Release 1.0.1 stays buildable and signed off. ``make`` and ``make gds`` rebuild it, and ``make
+signoff`` signs it off beside the ECO. The abstract and pin table of the ECO layout equal release
+1.0.1's byte for byte, so ``views/`` serves both releases at the pins, and ``views_nonref/`` holds the
+Liberty models and chain table of release 1.1.
+
+Targets and results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the first ``make signoff`` at 6987fb3 below: the two sign-offs, the own checks
+on each final layout and the bench at the same commit (record *Sign-off*, section Sign-off of release
+1.1). The arrival of the new register's clock comes from ``make check-clocks`` with
+``CLOCK_REGISTERS="u_header.info_non_ref*"`` at ca80934 on the same ECO layout. Figures that rest on
+the SRAM abstracts are estimates (section Release 1.0.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or ECO goal
+     - release 1.0.1
+     - release 1.1
+     - check
+   * - setup slack at SS, ``func``, ``shift``, ``capture``
+     - >= 0; ECO at most 10 ps below the release (>= 43.7 ps)
+     - +53.7, +248.3, +333.9 ps
+     - +51.9, +248.3, +333.8 ps
+     - ``slack``, ``goals``
+   * - hold slack at FF, every mode
+     - >= 0; ECO as released (>= 8.5 ps)
+     - +8.7 ps
+     - +8.7 ps
+     - ``slack``, ``goals``
+   * - cells added, removed, nets routed again
+     - at most 60, 20, 300
+     -
+     - 41, 12, 210 (30 resized, 0 moved)
+     - ``frozen``, ``goals``
+   * - frozen ports, pins, pin order, outline, placement
+     - unchanged but the 12 swept cells
+     -
+     - 6 of 6 items
+     - ``frozen``
+   * - clock insertion, skew
+     - 350 ps, 80 ps
+     - 244.6 to 312.4 ps, 67.8 ps
+     - 244.6 to 312.4 ps, 67.8 ps; the new register at 278.3 ps, 2.5 ps
+       above the mean
+     - ``make check-clocks``
+   * - port registers around the mean arrival
+     - 30 ps
+     - 8.4 ps
+     - 8.4 ps
+     - ``make check-clocks``
+   * - hold buffers, SLVT share
+     - under 10% of cell area, at most 25% of cells
+     - 2.56%, 0%
+     - 2.56% (4,232 buffers and 10 delay cells, as released), 0%
+     - ``make check-cells``
+   * - sustained throughput, 128 macroblocks
+     - at most 32,000 cycles
+     - 29,989 cycles
+     - 29,989 cycles
+     - ``bench`` (``test=workload``)
+   * - cells after synthesis, placed
+     - ceiling 100,000
+     - 83,031, 96,079
+     - 83,419, 96,108
+     - ``size``, ``placement``
+   * - power, static IR drop at SS
+     - 3% per rail
+     - 163.9 mW, 1.76% / 1.62% (estimates)
+     - 164.0 mW, 1.76% / 1.62% (estimates)
+     - ``power``, ``ir``
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - ``drc``, ``lvs``
+   * - scan
+     - 17 chains, every flop
+     - 16,470 flops; 16,408 registers capture
+     - 16,471 flops, chain 8 at 1,012 with the new register and its
+       inverter; 16,409 registers capture
+     - ``make check-scan``
+   * - reset from X
+     - no control output unknown
+     - none, RTL and synthesized netlist
+     - none, patched RTL and ECO netlist
+     - ``make check-reset-x``
+   * - RTL coverage
+     - 90% of lines and branches
+     - 99.4%, 98.9%
+     - 99.5%, 99.0%
+     - ``coverage``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control logic
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 on the patched RTL; the same survivors 3, 19
+       and 109
+     - ``mutants``
+   * - equivalence
+     - proved
+     - final netlist equal to the synthesized one and to the RTL
+     - ECO netlist equal to the patched synthesis and to the patched RTL
+     - ``equiv``, ``rtl``
+   * - views
+     - rebuilt equal; no model arc optimistic by more than 0.5 ps
+     - as committed
+     - LEF and pin table equal to release 1.0.1's; Liberty within 0.19 ps
+       of release 1.0.1's and passing their comparison with the block
+     - ``rebuilt``, ``make views-nonref``, ``make views-nonref-diff``
+
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -223,18 +441,21 @@ Release 1.1 of ``babbler_vlc`` is release 1.0.1 with the functional ECO ``nonref
      - 15 min 27 s
      - ``16 passed, 0 failed``
 
-The first command ran the two sign-offs side by side, each on seven cores of its own
-(``taskset``), after the flow of release 1.0.1, its views, the patched sources and synthesis, the
-layout ECO, its GDS and its views. Both timed the modes ``func``, ``shift`` and ``capture`` at SS, TT
-and FF (slack 54 of 54 items each). Its ``runs/signoff.csv`` kept the rows of ``babbler_vlc`` as they
-were and added those of ``babbler_vlc_nonref``. The machine stopped during the release run that
-followed, and the build folder went with it, so the whole sequence was repeated on a fresh clone of
-82f0db3, whose commits after 6987fb3 change only documents, the pending list and
-``runs/signoff.csv``. In the repeat the ``record`` check held the figures of both configurations to
-the rows that the first command wrote (17 of 17 items each), and ``frozen`` was judged on the ECO
-layout. The release run of ``babbler_vlc`` was not repeated: both clean clones give that
-configuration's ``final.def`` and ``final.v`` the SHA-256 that release 1.0.1 records below, so its
-release run at e799102 stands for the same layout. The release run of the ECO that followed was
+The first command ran the two sign-offs side by side, each on seven cores of its own (``taskset``),
+after the flow of release 1.0.1, its views, the patched sources and synthesis, the layout ECO, its GDS
+and its views. Both timed the modes ``func``, ``shift`` and ``capture`` at SS, TT and FF (slack 54 of
+54 items each). The ECO's sign-off judged ``frozen`` with 6 of 6 items. The netlist of the ECO layout
+was proved equal to the synthesis of the patched RTL (``equiv``) and to the patched RTL itself
+(``rtl``), and the non-reference pictures of the ``nonref`` case decode in the conformance check
+(``make nonref-conformance``, in the CI run of 6987fb3). The ``runs/signoff.csv`` of the first command
+kept the rows of ``babbler_vlc`` as they were and added those of ``babbler_vlc_nonref``. The machine
+stopped during the release run that followed, and the build folder went with it, so the whole sequence
+was repeated on a fresh clone of 82f0db3, whose commits after 6987fb3 change only documents, the
+pending list and ``runs/signoff.csv``. In the repeat the ``record`` check held the figures of both
+configurations to the rows that the first command wrote (17 of 17 items each), and ``frozen`` was
+judged on the ECO layout. The release run of ``babbler_vlc`` was not repeated: both clean clones give
+that configuration's ``final.def`` and ``final.v`` the SHA-256 that release 1.0.1 records below, so
+its release run at e799102 stands for the same layout. The release run of the ECO that followed was
 cut off by a second machine stop. It was then made on a fresh clone of 29bcaa9, whose commits after
 82f0db3 add the speed grade's files and plumbing and leave the builds of both releases as they were:
 ``make gds views`` and ``make nonref-build`` on that clone gave the ``final.def``, ``final.v`` and
@@ -323,7 +544,10 @@ the own checks of both layouts, the ECO's five goals, its views with their compa
 of P(n) = ``MTU`` + 1, the word-boundary pair and ``mb_kind`` 7, CI. Open, as ``open:`` rows of
 ``signoff/pending`` that no check reads: the items of release 1.0.1 below, which hold for the ECO
 layout alike, and a whole picture with a slice at first_mb_in_slice 65,535, which the bench does not
-run (*BABBLER-VLC verification*, section Release 1.1).
+run. Such a picture takes about six minutes of bench time against 17 s for the twelve sign-off runs,
+and the NAL writer's header for 0 to 16 leading zeros is checked on that unit alone. The other points
+that the bench does not cover are listed in *BABBLER-VLC verification*, section Non-reference P
+pictures.
 
 Release 1.0.1
 -------------
@@ -332,6 +556,114 @@ Release 1.0.1 of ``babbler_vlc`` is the layout that ``make signoff`` builds from
 RTL is the frozen RTL of 5b9fb64. It differs from release 1.0 by the capture mode and the ECO stage's
 capture pass (207 hold buffers on the paths between the two clocks), by Liberty models whose reset
 setup arcs are lifted to the block's bound, and by the ``STATUS`` sweep in the bench.
+
+These changes close three gaps of the hand-off of release 1.0 (*BABBLER-VLC design review*, section
+Hand-off). The scan capture cycle is constrained and timed as a third mode, and the ECO stage repairs
+the hold of the paths between the two clocks that it adds. The Liberty models are never optimistic
+against the block under the derates that the integration notes give, and ``make views`` fails
+otherwise. The bench produces an event and a write-one-to-clear of the same ``STATUS`` bit in one
+cycle. Release 1.0 was built from aa74eb3 and is superseded.
+
+A later RTL change names, in its commit, the report line, review finding or failing test that asks
+for it. The block is one level, so flat timing is the block's own timing. The views that chip
+integration takes are in ``views/``, and the notes on them are *BABBLER-VLC integration notes*.
+
+Targets and results of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the one ``make signoff`` at c349955 below: the whole sign-off, the own checks
+on the same layout (``make check-own``) and the bench at the same commit (record *Sign-off*, section
+Sign-off of release 1.0.1). The SRAMs are abstracts with one typical Liberty view, derated in the
+constraints (0.90 early and 1.10 late on delays, 1.10 on setup checks), so the figures marked
+*estimate* rest on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - check of ``make signoff`` at c349955
+   * - core clock at SS, TT and FF, modes ``func``, ``shift`` and
+       ``capture``
+     - setup and hold slack >= 0
+     - all 54 slack items pass: +53.7 ps setup at SS, +8.7 ps hold at FF
+       (estimate on the SRAM paths); capture +333.9 ps setup at SS
+     - ``slack``
+   * - clock insertion, skew
+     - 350 ps, 80 ps
+     - 244.6 to 312.4 ps, 67.8 ps across every flop and SRAM clock pin
+     - ``make check-clocks``
+   * - port registers around the mean arrival
+     - 30 ps (``q_``, ``m_axis_``); sign-off 51.05 ps
+     - 8.4 ps; 27.4 ps with the scan chain ends
+     - ``make check-clocks``; ``clocks``
+   * - hold buffers
+     - under 10% of cell area
+     - 2.56% (4,232 buffers and 10 delay cells)
+     - ``make check-cells``
+   * - SLVT share
+     - at most 25% of cells
+     - 0%
+     - ``make check-cells``
+   * - sustained throughput, 128 macroblocks
+     - at most 32,000 cycles
+     - 29,989 cycles
+     - ``bench`` (``test=workload``)
+   * - cells
+     - planned 50,000 (corrected to 83,000), ceiling 100,000
+     - 83,031 after synthesis, 96,079 placed
+     - ``size``, ``placement``
+   * - die, core aspect
+     - at most 69,700 um2, 1.58 to 1.62
+     - 69,695 um2 (332.64 x 209.52 um), 1.6
+     - ``goals``
+   * - signal layers
+     - M1 to M7
+     - M2 to M7, power on M8 and M9
+     - ``routing``
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.76% on VDD, 1.62% on VSS (estimate), at 163.9 mW (estimate)
+     - ``ir``, ``power``
+   * - DRC, LVS
+     - no rule beyond a stock block's; clean
+     - no marker beyond the stock rules; LVS clean, the SRAMs as black
+       boxes
+     - ``drc``, ``lvs``
+   * - scan
+     - 17 chains, every flop
+     - 17 chains shift bit by bit, 16,470 flops; one capture cycle
+       captures what the netlist computes at 16,408 of them
+     - ``make check-scan``
+   * - reset from X
+     - no control output unknown
+     - none, in the RTL and the synthesized netlist
+     - ``make check-reset-x``
+   * - RTL coverage
+     - 90% of lines and branches
+     - 99.4% of lines, 98.9% of branches
+     - ``coverage``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control logic
+     - 28 of 30, 19 of 20
+     - ``mutants``
+   * - equivalence
+     - proved
+     - final netlist equal to the synthesized one and to the RTL
+     - ``equiv``, ``rtl``
+   * - views
+     - rebuilt equal to the committed ones; no model arc optimistic by
+       more than 0.5 ps
+     - LEF, three Liberty models, pin and chain tables equal; the models
+       pass their comparison with the block at SS, TT and FF
+     - ``rebuilt``, ``make views`` (``VIEWS PASS``, ``compare ... PASS``)
+
+The protocol models (``make model``, *Slice protocol model check*) found no error at commit fcb4ea0.
+They do not read the RTL and were not run again.
+
+Runs of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +757,24 @@ equal the committed ones byte for byte, and ``final.def`` equals that of the tri
 headers and identifies this build only.
 
 Closed: every check of the whole sign-off in three modes, the own checks with the scan capture cycle,
-the views with their comparison, CI. ``signoff/pending`` held no row at e799102; the items below stand
-in it since as ``open:`` rows, which no check reads. Open, and not part of the sign-off:
-the SRAM figures are estimates and glitch power is not counted; the scan capture check leaves out the
-62 registers fed from the other clock; the models are compared at 0 ps transitions, and nine
-``scan_in`` setup arcs are up to 3.8 ps optimistic at a 40 ps data transition; the ``STATUS``
-coincidence is produced for ``format_err`` only; three mutant survivors are equivalent at the ports
-in functional operation (``tb/README.rst``, section Mutant survivors).
+the views with their comparison, CI. Nothing that sign-off or the own checks judge is open for
+``babbler_vlc``. ``signoff/pending`` held no row at e799102. The items below, which lie outside what
+the checks judge, stand in it since then as ``open:`` rows with their figures, and no check reads
+them:
+
+* The SRAM timing, power, IR drop and GDS content rest on the abstracts, so those figures are
+  estimates, and glitch power is not counted.
+* The capture cycle of ``make check-scan`` compares 16,408 registers but not the 62 whose input comes
+  from the other clock, since a zero-delay simulation orders the two clocks' shared edge
+  arbitrarily. Their hold is timed in ``capture``, worst +12.0 ps at FF in an own timing session on
+  sign-off's FF extraction (record *Sign-off*, section Sign-off of release 1.0.1).
+* The models are compared at 0 ps transitions. At a 40 ps data transition the setup arcs of nine
+  ``scan_in`` pins are up to 3.8 ps optimistic, and the FF model asks for a hold time at
+  ``scan_in[0]`` that the block meets only with a driver in front (record *Hand-off views*).
+* The bench produces the ``STATUS`` coincidence for ``format_err`` only.
+* Three mutants survive the bench (3, 19 and 109 of the sign-off draw). Each is unchanged at the
+  ports in functional operation with scan off, and mutant 19 would only be seen by a scan test, which
+  the bench does not run (*BABBLER-VLC testbench*, section Mutant survivors).
 
 Release 1.0
 -----------
@@ -535,4 +878,74 @@ Closed: every check of the whole sign-off, the own checks, the views and their r
 ``signoff/pending`` is empty. Open, and not part of the sign-off: the SRAMs are abstracts with one
 typical view, so their timing, power, IR drop and GDS content are estimates; capture mode in test is
 not constrained or timed; glitch power is not counted; three mutant survivors are equivalent at the
-ports in functional operation (``tb/README.rst``, section Mutant survivors).
+ports in functional operation (*BABBLER-VLC testbench*, section Mutant survivors).
+
+Make targets
+------------
+
+Beside the flow stages and the views, these targets build and check the releases. ``make signoff``
+builds and signs off releases 1.0.1, 1.1 and 1.2 together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make picture-routed``
+     - the routed picture by unit
+   * - ``make picture-small``
+     - the routed picture scaled to 600 pixels wide with ffmpeg, as *BABBLER-VLC* shows
+       it
+   * - ``make check-own``
+     - scan shift and capture, clock tree, hold buffers and Vt mix, reset
+       from X
+   * - ``make check-scan-bad``, ``make views-check-bad``, ``make
+       views-compare-bad``, ``make bench-monitor-bad``
+     - each passes only if its check fails on a damaged input
+   * - ``make bench-monitor``
+     - the ``STATUS`` sweep with the register block monitor bound in
+   * - ``make signoff``
+     - every stage from the RTL to the GDS and the views, the ECO
+       ``nonref`` on that layout with its GDS and views, the speed grade
+       with its GDS and views, the whole sign-offs of the two releases side
+       by side on seven cores each and then the speed grade's on fourteen,
+       and the own checks of the three layouts; fails when any of them
+       fails (``SIGNOFF_FLAGS=--record`` renews every configuration's rows
+       of ``runs/signoff.csv``)
+   * - ``make nonref-build``
+     - the patched sources and case, the patched synthesis, the layout ECO
+       on ``build/babbler_vlc/final``, its GDS and views
+   * - ``make views-nonref``, ``make views-nonref-update``, ``make
+       views-nonref-diff``
+     - the views of the ECO layout, failing unless its abstract and pin
+       table equal release 1.0.1's; ``views-nonref-update`` copies the
+       Liberty and chain table to ``views_nonref/``; ``views-nonref-diff``
+       lists what moved in the models
+   * - ``make check-own-nonref``
+     - the own checks on the ECO layout
+   * - ``make fast-gds``, ``make fast-views``, ``make fast-views-update``,
+       ``make fast-check-own``
+     - the speed grade's flow, views and own checks in
+       ``build/babbler_vlc_fast``, ``build/views_fast`` and
+       ``build/checks_fast``; ``fast-views`` fails unless the abstract and
+       pin table equal release 1.0.1's
+   * - ``make fast-picture``
+     - the speed grade's routed layout by unit,
+       ``runs/babbler_vlc_fast_routed.png``
+   * - ``make fast-reading``
+     - a layout timed at the speed grade's period, failing ends by cause
+   * - ``make nonref-bench``, ``make nonref-conformance`` and the other
+       ``nonref-`` targets of ``mk/nonref.mk``
+     - the patched bench, model and NAL writer checks, each with its
+       failing run
+   * - ``make equivalence``
+     - proves the placed netlist equal to the RTL
+   * - ``make early``, ``make check-floorplan``
+     - early sign-off and the floorplan and scan check on the placed DEF
+   * - ``make bench-signoff``
+     - the testbench's twelve runs, coverage and mutants through ``signoff``
+   * - ``make vectors``, ``make check-vectors``, ``make conformance``
+     - writes the test vectors, checks them against the model, decodes
+       them with ffmpeg
+   * - ``make model``
+     - the protocol models (needs the Debian package rumur)
