@@ -368,3 +368,16 @@ These points are not covered:
 * A record with both ``idr`` and ``p_picture`` set.
 * A block that also loads ``non_ref`` in IDR pictures passes the
   testbench, because it still writes 0x65 and both marking flags there.
+
+Power derivative
+----------------
+
+The power derivative ``babbler_vlc_lp`` has the function of release 1.0.1, so it takes no test data of
+its own. Its sign-off runs the locked bench with every run of ``design.json`` on the file list
+``design_lp.json``, which differs from the block's in the three SRAM wrappers and the top level that
+ties their test enables to ``scan_en``. A gated SRAM clock changes no port, so the bench cannot tell
+a gate that is held open from a working one. ``make lp-gate-check`` runs the workload with
+``tb/gate_check.sv`` as a second top level, which counts, from the first falling edge of ``clk`` after
+reset, each SRAM clock's rising edges and the ``clk`` cycles with that SRAM's ``ce`` high, and passes
+only when the two are equal for all 21 SRAMs. ``make lp-gate-check-bad`` holds the banks' gates open
+and must see the check fail on the twelve banks alone.
