@@ -373,7 +373,7 @@ Power derivative
 ----------------
 
 The power derivative ``babbler_vlc_lp`` has the function of release 1.0.1, so it takes no test data of
-its own. Its sign-off runs the locked bench with every run of ``design.json`` on the file list
+its own. Its sign-off runs the locked bench, with the same twelve runs as the block's, on the file list
 ``design_lp.json``, which differs from the block's in the three SRAM wrappers and the top level that
 ties their test enables to ``scan_en``. A gated SRAM clock changes no port, so the bench cannot tell
 a gate that is held open from a working one. ``make lp-gate-check`` runs the workload with
