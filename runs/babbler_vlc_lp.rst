@@ -301,3 +301,39 @@ layout with ``VIEWS_TRANSITIONS="0 0 40 0 0 40 40 40"`` into ``build/views_lp_t4
 Nothing stays optimistic in the derivative's models at these transitions. Releases 1.0.1, 1.1 and 1.2
 keep their layouts, so their row in the pending list stays open. The block's own hold in the FF views
 session is +2.5 ps (+4.9 ps for release 1.0.1).
+
+Whole sign-off of the second layout
+-----------------------------------
+
+``taskset -c 0-7 signoff run signoff/babbler_vlc_lp.toml -j 8`` on the second layout at efac3f6 (00:17
+to 00:55 beside other runs) passed 29 checks and failed ``record`` alone, since ``runs/signoff.csv``
+had no rows of the derivative before a run with ``--record``. ``make lp-equivalence
+EQUIVALENCE_STAGE=final`` proved the final netlist equal to the derivative's RTL (eqcheck, 24 s, the
+21 SRAMs as boxes, ``scan_en`` at 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, ``func``
+     - +62.3 ps
+     - +236.1 ps
+     - +316.8 ps
+   * - hold slack, every mode
+     - +30.7 ps
+     - +17.8 ps
+     - +4.6 ps
+   * - setup slack, ``shift``, ``capture``
+     - +256.4, +368.9 ps
+     - +432.6, +486.6 ps
+     - +527.9, +548.5 ps
+
+Power was 111.09 mW, the static drop 1.35% on VDD (8.5 mV) and 1.04% on VSS (6.55 mV), both worst at
+the east clock tap, against 1.76% and 1.62% at the header memories for release 1.0.1, since the SRAMs now
+draw 90.3 mW in all against 143.1 mW. Lines and branches were covered at 99.4% and 98.9%. The mutants were
+caught at 93.3% (28 of 30) and 95% in control logic (19 of 20); survivor 20, the test enable of one
+bank's gate stuck at 1, is the kind that ``make lp-gate-check`` catches (*BABBLER-VLC testbench*,
+section Mutant survivors).
