@@ -29,6 +29,21 @@ babbler_vlc_fast,setup_slack_ns,0.054492
 babbler_vlc_fast,synth_cells,82169
 babbler_vlc_fast,timed_endpoints,110607
 babbler_vlc_fast,wire_length_um,908162
+babbler_vlc_lp,bench_mb_window_cycles,29989
+babbler_vlc_lp,cell_area_um2,14075.1
+babbler_vlc_lp,core_area_um2,67371.3
+babbler_vlc_lp,core_aspect,1.6
+babbler_vlc_lp,die_area_um2,69694.7
+babbler_vlc_lp,excepted_endpoints,254
+babbler_vlc_lp,exceptions,11
+babbler_vlc_lp,hold_slack_ns,0.004617
+babbler_vlc_lp,max_delays_ns,1.021
+babbler_vlc_lp,period_ns,1.021
+babbler_vlc_lp,power_mw,111.088
+babbler_vlc_lp,setup_slack_ns,0.062288
+babbler_vlc_lp,synth_cells,82815
+babbler_vlc_lp,timed_endpoints,110670
+babbler_vlc_lp,wire_length_um,919576
 babbler_vlc_nonref,bench_mb_window_cycles,29989
 babbler_vlc_nonref,cell_area_um2,13828.4
 babbler_vlc_nonref,core_area_um2,67371.3
