@@ -479,7 +479,8 @@ pin table that ``make lp-views`` writes must equal ``views/babbler_vlc.lef`` and
 The port budgets and clocks are release 1.0.1's. Its Liberty models and chain table are in
 ``views_lp/`` and its GDS is ``build/babbler_vlc_lp/babbler_vlc.gds`` from ``make lp-gds``. It
 carries 900 spare cells for metal-only changes (run record *Floorplan at six lanes*, section Spare
-cells of the power derivative), and every scan input's first buffer lies at its pin.
+cells of the power derivative), and every scan input's first buffer lies at its pin. It is release
+1.3, signed off beside releases 1.0.1, 1.1 and 1.2 (run record *Releases*, section Release 1.3).
 
 The SRAMs see the clock only on cycles with their ``ce`` asserted, in ``func`` and ``capture``. In
 ``shift`` the gates are open, as the lane gates are, since their test enable is ``scan_en``.
@@ -537,7 +538,8 @@ release's budgets. ``make lp-check-own`` on the derivative's final layout gives 
 ``clk`` insertion at SS (skew 61.9 ps, the port registers within 8.0 ps of the mean) against 244.6 to
 312.4 ps (67.8 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
 
-On the workload at 1021 ps the derivative takes 111.09 mW at SS (``signoff run
-signoff/babbler_vlc_lp.toml --only power`` on the second layout), against 163.9 mW for release 1.0.1
-with the same estimate of the SRAMs' power; 85.0 mW of it are the powers that the limits state for
-the SRAMs whatever their activity.
+On the workload at 1021 ps the derivative takes 111.1 mW at SS (its release run at e25533e on the
+layout of the second run), against 163.9 mW for release 1.0.1 with the same estimate of the SRAMs'
+power; 85.0 mW of it are the powers that the limits state for the SRAMs whatever their activity. Its
+own static drop is 1.35% on VDD (8.5 mV) and 1.04% on VSS (6.55 mV), worst at the east clock tap,
+which leaves the chip's grid 1.65% and 1.96% of the 3% per rail.

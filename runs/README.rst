@@ -267,6 +267,17 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,075
      - 98,509
+   * - release 1.3, the power derivative beside releases 1.0.1, 1.1 and 1.2, clean clone (``make signoff``)
+     - 2026-12-22
+     - 885d455
+     - GDS, views, sign-off
+     - +52.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 14,075
+     - 98,509
 
 Records
 -------
@@ -301,8 +312,8 @@ Records
    * - ``views.rst``
      - the hand-off views, their read-back check and the models against the block
    * - ``release.rst``
-     - releases 1.0, 1.0.1, 1.1 and 1.2: commands, verdicts, checksums, and targets against results,
-       the goal of release 1.3, and the make targets
+     - releases 1.0, 1.0.1, 1.1, 1.2 and 1.3: commands, verdicts, checksums, and targets against
+       results, and the make targets
    * - ``eco_nonref.rst``
      - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
        whole sign-off

@@ -337,3 +337,11 @@ draw 90.3 mW in all against 143.1 mW. Lines and branches were covered at 99.4% a
 caught at 93.3% (28 of 30) and 95% in control logic (19 of 20); survivor 20, the test enable of one
 bank's gate stuck at 1, is the kind that ``make lp-gate-check`` catches (*BABBLER-VLC testbench*,
 section Mutant survivors).
+
+Release
+-------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of 885d455 built the derivative's
+layout again with the checksums of the second layout and signed it off beside releases 1.0.1, 1.1
+and 1.2, each with SIGNOFF PASS and its own checks passed, at 111.1 mW. The release run on that build
+followed. Commands, verdicts and checksums are in run record *Releases*, section Release 1.3.
