@@ -308,7 +308,7 @@ Whole sign-off of the second layout
 ``taskset -c 0-7 signoff run signoff/babbler_vlc_lp.toml -j 8`` on the second layout at efac3f6 (00:17
 to 00:55 beside other runs) passed 29 checks and failed ``record`` alone, since ``runs/signoff.csv``
 had no rows of the derivative before a run with ``--record``. ``make lp-equivalence
-EQUIVALENCE_STAGE=final`` proved the final netlist equal to the derivative's RTL (eqcheck, 24 s, the
+EQUIVALENCE_STAGE=final`` proved the final netlist equal to the derivative's RTL (24 s, the
 21 SRAMs as boxes, ``scan_en`` at 0).
 
 .. list-table::
