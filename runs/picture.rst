@@ -210,6 +210,34 @@ output stages in the middle band beside the packer's lane select, and lane 3 is 
    hold buffers                          5494     5494        0      454.0
    other                                  707        0        0       40.7
 
+Power derivative
+----------------
+
+``babbler_vlc_lp_routed.png`` is the power derivative's final layout, drawn the same way by ``make
+lp-picture`` at efac3f6 on the ``final.def`` of ``make lp-gds`` (SHA-256 ``0c599eda...``, the layout of
+release 1.3, which ``make signoff`` at 885d455 built again), 14 s. The picture has SHA-256
+``0f422b86168e78ef2453c2ac676fee31b2f8731d6ff305d0cdffce6d85f2e76a``. It has 98,509 cells. The 900
+spare cells and 180 tie cells have no unit in the script's split and count as other, and the SRAM
+gates count with the clock tree. The macros, channels and lane places are release 1.0.1's. The
+script's split:
+
+.. code-block:: text
+
+   unit                                 cells  by name   by net   area um2
+   lane 0                                9075     1419     7656     1311.1
+   lane 1                                8609     1419     7190     1260.8
+   lane 2                                8673     1419     7254     1276.0
+   lane 3                                8740     1419     7321     1277.5
+   lane 4                                8801     1419     7382     1286.1
+   lane 5                                8689     1419     7270     1272.6
+   header                               10145     1973     8172     1528.1
+   ingress                              14974     3415    11559     2234.8
+   packer, slice header, nal writer      8329     1742     6587     1279.3
+   control, cdc, reset sync              3733      856     2877      577.5
+   clock tree                             871      871        0      141.7
+   hold buffers                          6902     6902        0      568.2
+   other                                  968        0        0       61.4
+
 Small copy
 ----------
 
