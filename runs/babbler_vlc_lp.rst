@@ -152,7 +152,9 @@ layout, which showed it.
 First layout, the wrapper's gate at the pin
 -------------------------------------------
 
-``make lp-eco`` at the RTL of a295d58, with the tree stage hanging each SRAM's gate, the kit's ICGx2 of
+``make lp-eco`` on 035181d with uncommitted files: a draft of the derivative's wrappers with the
+gates' test enables tied low, made before the design review came back and before the tables above
+were committed, and the tree stage hanging each SRAM's gate, the kit's ICGx2 of
 ``vlc_clock_gate``, on the SRAM branch beside its pin in place of the BUFx12f of release 1.0.1. The
 ICGx2 drives the 25 fF clock pin in about 80 ps against about 20 ps for the buffer, so the SRAM pins
 came late and the fakeram input hold (about 50 ps) took the difference from hold repair. From the tree
@@ -224,6 +226,12 @@ Global route left 35 local congestion markers against 7 for release 1.0.1, 11 of
 a spare cell, and detailed routing ended with no violation. The derivative's own checks, its
 floorplan check and ``make lp-check-spares`` passed on this layout,
 and the abstract and pin table that ``make lp-views`` wrote equal release 1.0.1's byte for byte.
+
+The place and tree stages now hold the derivative's steps behind its settings. Release 1.0.1's
+synthesis and floorplan, placed and treed again with these scripts and eight threads, gave
+``placed.def`` d8f43630…, ``placed.v`` 957fe31e…, ``cts.def`` 6fc19cc8… and ``cts.v`` 4b648181…,
+the files of its release build byte for byte, and ``make signoff`` at 885d455 kept every earlier
+release's final checksums (run record *Releases*, section Release 1.3).
 
 Power
 -----
