@@ -1,0 +1,236 @@
+Release 1.4 babbler_vlc_lp_mtu
+==============================
+
+Release 1.4 is release 1.3 with ``MTU`` resetting to 1,200 bytes in both copies, made in metal only on
+release 1.3's routed layout with its spare cells (*MTU reset value of 1,200 bytes*, in
+``eco/lp_mtu/CHANGE.rst``). ``make mtu-layout`` runs the plan and the ECO into
+``build/babbler_vlc_lp_mtu`` from release 1.3's ``build/babbler_vlc_lp/final`` as make rebuilds it
+(final.def 0c599eda…), with four threads.
+
+Plan
+----
+
+The plan was written from release 1.3's final netlist and DEF by ``eco/lp_mtu/plan.py``, which
+``make mtu-layout`` runs again before the layout step. It finds the flip-flops by their register names,
+reads the input of each D pin, and takes the reset nets and the spares by query. Trial routes of the
+script were made before this section was written, in a scratch folder, to choose the layer range and
+the rule on reset nets below (section Trial routes). The make run follows this plan.
+
+Registers and their D logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 3, 6 and 8 of each copy change from 1 to 0 and bit 7 from 0 to 1. Synthesis folded each reset into
+the register's input gate, so the D pin's driver is a complex gate whose output is the reset value while
+the reset is asserted. The plan confirms that value on 8,192 random patterns of the netlist for each
+register before it changes anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - D net and driver
+     - new D
+   * - ``u_cdc.mtu[3]``
+     - ``rst``, 1 to 0
+     - ``_068130_``, AO221x1 ``_134513_``
+     - ``_068130_ & rst_n``
+   * - ``u_cdc.mtu[6]``
+     - ``rst``, 1 to 0
+     - ``net17263``, hold buffer ``hold17743`` behind the input gate
+     - ``net17263 & rst_n``
+   * - ``u_cdc.mtu[7]``
+     - ``rst``, 0 to 1
+     - ``_068134_``, AO32x1 ``_134517_``
+     - ``_068134_ | rst``
+   * - ``u_cdc.mtu[8]``
+     - ``rst``, 1 to 0
+     - ``net17148``, hold buffer ``hold17628``
+     - ``net17148 & rst_n``
+   * - ``u_regs.mtu[3]``
+     - ``sys_rst``, 1 to 0
+     - ``_045237_``, AO32x1 ``_111710_``
+     - ``_045237_ & sys_rst_n``
+   * - ``u_regs.mtu[6]``
+     - ``sys_rst``, 1 to 0
+     - ``_045241_``, AO332x1 ``_111714_``
+     - ``_045241_ & sys_rst_n``
+   * - ``u_regs.mtu[7]``
+     - ``sys_rst``, 0 to 1
+     - ``_045243_``, AO32x1 ``_111716_``
+     - ``_045243_ | sys_rst``
+   * - ``u_regs.mtu[8]``
+     - ``sys_rst``, 1 to 0
+     - ``_045245_``, AO32x1 ``_111718_``
+     - ``_045245_ & sys_rst_n``
+
+The flip-flops keep their names, places and scan connections, so they stay on their chains.
+
+Reset nets
+~~~~~~~~~~
+
+A net can stand for ``rst`` only if it equals the reset in every mode: the synchronizer's state while
+test_mode is low and the inverted reset pin while it is high. The plan computes that reference value
+on every pattern, with test_mode random, and takes a net whose value equals it (or its complement) and
+whose logic reads nothing but the synchronizer, test_mode and the reset pin. Those three inputs take all eight of their
+values in the patterns, so the match is exact. A net that matched by chance was found this way and left
+out (``_045219_``, which also reads the ``MTU`` write decode). Nets with 40 pins or more are left out
+too, because the router routed ``net6888`` and ``net6889`` (48 and 47 pins) again in whole when either
+gained a branch in the trials, across M2 to M7. That leaves 16 high-active and 17 low-active nets of
+``rst``, and 6 and 1 of ``sys_rst``.
+
+Spares
+~~~~~~
+
+For each register the plan prices every spare group within 60 um by the wire from the D net's driver to
+the spare, from the spare to the register and from the nearest pin of a reset net to the spare, with
+8 um more for a second cell and 20 um more for each branch that a reset net already takes. A clear is
+an AO22 with ``A1`` on the D net, ``A2`` on the low-active reset and ``B1``, ``B2`` left on the low tie,
+or a NAND2 followed by an inverting cell. A set is a NOR2 with the high-active reset followed by an
+inverting cell; an inverting cell is an INVx2, a NOR2 with one input left low or a NAND2 with one input
+left high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - spares
+     - reset net, its nearest pin
+     - furthest spare from the register
+   * - ``u_cdc.mtu[3]``
+     - ``spare_g_lane_5_g4_ao22x1_0``
+     - ``net8517``, 18.3 um
+     - 11.3 um
+   * - ``u_cdc.mtu[6]``
+     - ``spare_u_packer_g0_ao22x1_0``
+     - ``net10224``, 3.6 um
+     - 10.6 um
+   * - ``u_cdc.mtu[7]``
+     - ``spare_u_packer_g0_nor2x1_0``, ``spare_u_packer_g0_invx2_0``
+     - ``net3284``, 8.5 um
+     - 19.3 um
+   * - ``u_cdc.mtu[8]``
+     - ``spare_u_packer_g0_nand2x1_0``, ``spare_u_packer_g0_invx2_1``
+     - ``net9685``, 5.3 um
+     - 14.0 um
+   * - ``u_regs.mtu[3]``
+     - ``spare_u_regs_g0_ao22x1_0``
+     - ``_045214_``, 18.9 um
+     - 4.3 um
+   * - ``u_regs.mtu[6]``
+     - ``spare_u_regs_g0_nand2x1_0``, ``spare_u_regs_g0_invx2_0``
+     - ``_045214_``, 17.7 um
+     - 1.8 um
+   * - ``u_regs.mtu[7]``
+     - ``spare_u_regs_g0_nor2x1_0``, ``spare_u_regs_g0_invx2_1``
+     - ``_045216_``, 0.5 um
+     - 2.8 um
+   * - ``u_regs.mtu[8]``
+     - ``spare_u_regs_g0_nand2x1_1``, ``spare_u_regs_g0_nor2x1_1``
+     - ``_045214_``, 18.0 um
+     - 5.4 um
+
+Thirteen spares are taken from three groups. The shadow copy's four flip-flops lie among the packer's
+registers, 73 to 103 um from ``vlc_cdc``'s own group (``spare_u_cdc_g0``), so the packer's group and a
+lane group serve them. That tells the spare plan that a
+unit's group sits at the centre of its registers, not beside each register, and that a unit whose
+registers are spread needs groups in proportion to its spread rather than its register count. The
+register copy has its four flip-flops within 6 um of ``spare_u_regs_g0`` and uses all of that group's
+logic but its buffer, so its tie-high net is left driving no pin.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+With placement estimates on the changed nets and the released wires elsewhere, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - setup at SS
+     - hold at FF
+   * - ``u_cdc.mtu`` bits 3, 6, 7, 8
+     - +442.7 to +479.9 ps
+     - +91.2 to +151.4 ps
+   * - ``u_regs.mtu`` bits 3, 6, 7, 8
+     - +2,037.0 to +2,058.3 ps
+     - +35.9 to +60.8 ps
+
+An AO22x1 adds 64.8 ps at SS on ``u_cdc.mtu[3]``, whose worst path comes from the snapshot through four
+hold buffers. No changed path is near release 1.3's worst setup path (+62.3 ps at SS in sign-off), so
+the ECO's setup goal allows 2 ps for extraction near the new wires, and its hold goal 1 ps below
+release 1.3's +4.6 ps at FF.
+
+Masks and goals
+~~~~~~~~~~~~~~~
+
+The changed nets are routed on M2 to M4 (``MTU_LAYERS``); wire to reach a pin may use M1, and a branch
+may join its net's wire on the layer above. Twenty-six nets lose their wires and are routed again: the
+eight old D nets, the thirteen new nets and the five tie nets of the groups used. Six reset nets keep
+their wires and gain a branch. The change uses the masks M1 to M5 and V1 to V4; M6 to M9, V5 to V8 and
+every layer below M1 stay as release 1.3 drew them. The configuration ``signoff/babbler_vlc_lp_mtu.toml``
+freezes ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and
+``clock_tree``, and the layers M6 to M9, V5 to V8 and Pad, with these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - at most 0
+   * - ``nets_rerouted``
+     - at most 32
+   * - ``setup_slack_ns``
+     - at least 0.060 (release 1.3: 0.062288)
+   * - ``hold_slack_ns``
+     - at least 0.0036 (release 1.3: 0.004617)
+
+Trial routes
+------------
+
+Each trial ran the plan and the route step of ``eco/lp_mtu/eco.tcl`` on release 1.3's database with
+four threads, in about 15 s. Every one left no routing violation and no wiring fault, and moved no cell.
+The last column lists the layers on which any wire or via differs from release 1.3's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trials
+     - rule on reset nets
+     - changed nets routed on
+     - nets with new wires
+     - masks changed
+   * - 1
+     - any net equal to the synchronizer's state with test_mode held low; every changed net loses
+       its wires
+     - M2 to M7
+     - 31
+     - M1 to M7, V1 to V6
+   * - 2 to 5
+     - as 1, but a net that only gains a pin keeps its wires
+     - M2 to M3, M2 to M7, M2 to M4, M2 to M5
+     - 39, 31, 33, 32
+     - M1 to M7, V1 to V6
+   * - 6 to 8
+     - as 2, with 20 um more for each branch a net already takes
+     - M2 to M4, M2 to M3, M2 to M7
+     - 35, 42, 34
+     - M1 to M7, V1 to V6
+   * - 9 to 11
+     - as 6, with test_mode free and the net reading only the synchronizer, test_mode and the pin
+     - M2 to M4, M2 to M3, M2 to M7
+     - 35, 41, 34
+     - M1 to M7, V1 to V6
+   * - 12 to 14
+     - as 9, without nets of 40 pins or more
+     - M2 to M4, M2 to M7, M2 to M3
+     - 32, 32, 33
+     - M1 to M5 and V1 to V4 at M2 to M4, M1 to M7 and V1 to V6 at the others
+
+The first rule was wrong for test mode: a net that carries the synchronizer's state alone equals the
+reset only while test_mode is low, so a gate on it would change the function in capture. Trials 1 to 8
+used it, and none of their layouts was kept. In trials 2 to 11 the router routed ``net6888`` and
+``net6889`` again in whole wherever they gained a branch, on M2 to M7, and at M2 to M3 it also moved up
+to eight neighbouring nets to make room. In trial 14 it routed ``net8517`` again in whole. Trial 12 is
+the plan.
