@@ -125,3 +125,19 @@ mtu-bench-bad: $(MTU_CASES)/mtu_reset/nal.hex
 mtu-bench-ci: $(MTU_CASES)/mtu_reset/nal.hex
 	$(call mtu_runs,$(MTU_RTL_SIM),$(MTU_NEW_RUNS),$(MTU_BENCH),$(MTU_BENCH_DIR)/ci,+cases=$(MTU_CASES))
 	$(call mtu_expect,$(MTU_RELEASED_RTL_SIM),$(MTU_NEW_RUNS),$(MTU_BENCH),$(MTU_BENCH_DIR)/ci_released,OLD,+cases=$(MTU_CASES))
+
+# The sustained run at the reset value: the workload case written again with an MTU of 1,200 and run
+# on the patched RTL with no MTU written, for the figure mb_window_cycles at the new default.
+MTU_WINDOW_DIR := $(MTU_BENCH_DIR)/window
+.PHONY: mtu-bench-window
+mtu-bench-window: $(MTU_SRC)/patched
+	rm -rf $(MTU_WINDOW_DIR) && mkdir -p $(MTU_WINDOW_DIR)/cases
+	cp -r $(MTU_SRC)/model $(MTU_WINDOW_DIR)/
+	sed -i "s/Case('workload', 40, 4, 1400,/Case('workload', 40, 4, 1200,/" $(MTU_WINDOW_DIR)/model/make_cases.py
+	@grep -q "Case('workload', 40, 4, 1200," $(MTU_WINDOW_DIR)/model/make_cases.py \
+		|| { echo "mtu-bench-window: no workload case to change"; exit 1; }
+	cd $(MTU_WINDOW_DIR) && $(PYTHON) model/make_cases.py workload --out cases > make_cases.log 2>&1 \
+		|| { cat make_cases.log; exit 1; }
+	@grep -q '^mtu 1200$$' $(MTU_WINDOW_DIR)/cases/workload/config.txt
+	$(call mtu_runs,$(MTU_RTL_SIM),workload,$(MTU_BENCH),$(MTU_WINDOW_DIR)/runs,+cases=$(MTU_WINDOW_DIR)/cases)
+	@grep -h -E '^(test|FIGURE|stats)' $(MTU_WINDOW_DIR)/runs/workload.log
