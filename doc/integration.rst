@@ -237,8 +237,9 @@ re-request that it had not answered.
 Before the first picture, software writes ``MTU`` (0x0004) and
 ``PIC_SIZE`` (0x0008) and then 1 to ``APPLY`` (0x000C); the block takes the
 new values at the next picture start. Without an ``APPLY`` since
-``sys_rst_n`` the core keeps its reset values (MTU 1,400 bytes, 120 x 68
-macroblocks). The host also sends the sequence and picture parameter sets,
+``sys_rst_n`` the core keeps the copy it holds. After ``rst_n`` that copy is
+the reset values (MTU 1,400 bytes, 1,200 in release 1.4, and 120 x 68
+macroblocks), and after ``sys_rst_n`` alone it is the copy last loaded. The host also sends the sequence and picture parameter sets,
 with the values in *BABBLER-VLC interface*, section Coded stream. The
 status counters are read on the register port.
 
@@ -543,3 +544,42 @@ layout of the second run), against 163.9 mW for release 1.0.1 with the same esti
 power; 85.0 mW of it are the powers that the limits state for the SRAMs whatever their activity. Its
 own static drop is 1.35% on VDD (8.5 mV) and 1.04% on VSS (6.55 mV), worst at the east clock tap,
 which leaves the chip's grid 1.65% and 1.96% of the 3% per rail.
+
+Release 1.4
+-----------
+
+Release 1.4, ``babbler_vlc_lp_mtu``, is the power derivative of release 1.3 with ``MTU`` resetting to
+1,200 bytes (0x4B0) in the register and in the core's shadow copy, so that slices cut before software
+first writes ``MTU`` fit a 1,200-byte packet. It was made in metal only on release 1.3's routed layout:
+every cell, filler and tap stands where release 1.3 placed it, and eight spare-cell gates (thirteen
+spare cells) now sit in front of the D pins of bits 3, 6, 7 and 8 of both copies (run record *Release
+1.4 babbler_vlc_lp_mtu*). The outline, pins, keep-out, supply straps, clock tree and port budgets are
+release 1.3's, and ``make mtu-views`` fails unless the abstract and pin table equal
+``views/babbler_vlc.lef`` and ``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in
+``views_lp_mtu/`` and its GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``.
+
+The masks of release 1.4 that differ from release 1.3's are M2, M3 and M4 and the vias V1, V2, V3 and V4
+(layers 20, 30 and 40 and 21, 25, 35 and 45 of the kit's layer map). M1, M5 to M9, V5 to V8 and every
+layer below M1 are release 1.3's, so a chip that holds release 1.3's masks orders seven new ones. The
+comparison is made layer by layer on the two GDS files by ``make mtu-masks``, which fails on any change
+below M1.
+
+Software that relies on the reset value must note that only ``rst_n`` gives the core 1,200. After
+``sys_rst_n`` alone the register reads 1,200 while the core keeps coding with the copy it holds, until
+``MTU`` and ``APPLY`` are written. The sustained run of the workload at the reset value of 1,200, with
+``MTU`` never written, takes 29,970 cycles for its worst 128 macroblocks against 29,989 at 1,400
+(``make mtu-bench-window``). That holds for the workload's content, which closes a slice every 3.2
+macroblocks. Content that closes every second macroblock, such as intra macroblocks at the 3,200-bit
+limit, would pass the 32,000-cycle budget at 1,200 bytes, so software should write a larger ``MTU``
+where sixteen streams of such content are coded.
+
+For test, the four changed bits of each copy capture the reset values of 1,200 in any pattern that
+asserts a reset pin in ``test_mode``, so capture patterns made for release 1.3 must be made again. The
+chains, their order and their lengths are release 1.3's. The 13 spare cells taken are off the chains.
+
+The Liberty models differ from release 1.3's on the register port, ``sys_rst_n`` and two scan outputs
+(``flow/views/model_diff.py`` on ``views_lp`` and ``views_lp_mtu``). At SS the ``cfg_wdata`` setup arcs
+grow by up to 35 ps and the ``cfg_rdata`` and ``cfg_ack`` clock-to-output arcs by up to 28 ps, against
+budgets of 2.25 ns, because of the spare gates on the ``MTU`` flops and the branches on the register
+port's reset net. The ``sys_rst_n`` hold arc to ``clk`` falls by 21 ps, and ``scan_out[3]`` and
+``scan_out[16]`` leave up to 3.1 ps later.

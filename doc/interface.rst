@@ -6,11 +6,43 @@ quantizer, codes them with Baseline-profile CAVLC as defined in the H.264
 Recommendation (ITU-T H.264, *Advanced video coding for generic audiovisual
 services*), and sends every slice as one NAL unit on a 64-bit AXI4-Stream.
 This page states everything that can be seen at the ports and registers.
-Release 1.1 is the current release and adds non-reference P pictures to
-release 1.0.1, which is still built and signed off. A statement that holds
-only from release 1.1 says so. Bit
-numbering is little-endian throughout, and all fields are unsigned unless
-marked signed (two's complement).
+Bit numbering is little-endian throughout, and all fields are unsigned
+unless marked signed (two's complement).
+
+Five releases are built and signed off. They share the ports, pins and
+register map, and differ in the function below. A statement that holds
+only from a given release says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - configuration
+     - non-reference P pictures
+     - ``MTU`` reset value
+   * - 1.0.1
+     - ``babbler_vlc``
+     - no
+     - 1,400
+   * - 1.1
+     - ``babbler_vlc_nonref``
+     - yes
+     - 1,400
+   * - 1.2 (speed grade)
+     - ``babbler_vlc_fast``
+     - no, the function of release 1.0.1
+     - 1,400
+   * - 1.3 (power derivative)
+     - ``babbler_vlc_lp``
+     - no, the function of release 1.0.1
+     - 1,400
+   * - 1.4
+     - ``babbler_vlc_lp_mtu``
+     - no, the function of release 1.3
+     - 1,200
+
+A statement marked "from release 1.1" holds for release 1.1 only, since
+releases 1.2 to 1.4 are built from the RTL of release 1.0.1.
 
 Ports
 -----
@@ -577,7 +609,7 @@ a request is first seen and lasts one cycle; the requester must drop
    * - 0x0004
      - ``MTU``
      - RW
-     - 1,400
+     - 1,400; 1,200 in release 1.4
      - bits 11:0, bytes; a write below 512 sets 512, above 3,500 sets 3,500
    * - 0x0008
      - ``PIC_SIZE``
@@ -651,9 +683,9 @@ with ``pic_start``, so the quantizer can keep running; it must forget any
 re-request that it had not answered. The shadow copy returns to its reset
 values, and the register port goes on acknowledging every access.
 
-``sys_rst_n`` alone: the registers, the snapshot and the counters return to
-their reset values, ``cfg_ack`` stays 0, and the core goes on coding with
-its shadow copy. A load that meets the reset ends without a copy. Counter
+``sys_rst_n`` alone: the registers and the counters return to their reset
+values, the snapshot is dropped (``APPLY`` bit 0 reads 0), ``cfg_ack`` stays
+0, and the core goes on coding with its shadow copy. A load that meets the reset ends without a copy. Counter
 events during the reset are lost.
 
 With ``test_mode`` = 1 both reset pins act directly, without their
