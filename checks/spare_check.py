@@ -1,4 +1,5 @@
 import argparse
+import collections
 import math
 import re
 import sys
@@ -29,6 +30,20 @@ def read_lefs(paths):
             inputs[match.group(1)] = re.findall(r"^\s*PIN\s+(\S+)\s+DIRECTION\s+INPUT\s*;\s*USE\s+(?:SIGNAL|CLOCK)",
                                                 match.group(2), re.M)
     return classes, inputs
+
+
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    names = []
+    for number, line in enumerate(lines, 1):
+        words = line.replace("\\", "").split()
+        if len(words) > 1:
+            fail(f"{path} line {number}: more than one name")
+        names.extend(words)
+    return names
 
 
 def read_def(path):
@@ -66,6 +81,30 @@ def clock_source(net, pins, drivers, depth=0):
     return net
 
 
+# used and left by unit and kind, the kind being the name's role such as nand2x1
+def report_used(groups, taken, path):
+    print(f"spares used: {len(taken)}, listed in {path}")
+    for group, name, master, nets in sorted(taken, key=lambda entry: entry[1]):
+        print(f"  {name:<40} {master:<22} {' '.join(f'{pin}={net}' for pin, net in sorted(nets.items()))}")
+    taken_names = {entry[1] for entry in taken}
+    tallies = collections.defaultdict(lambda: [0, 0])
+    for group, cells in groups.items():
+        unit = re.sub(r"_g\d+$", "", group)
+        for name, _, _, _ in cells:
+            kind = re.sub(r"_\d+$", "", SPARE.match(name).group(2))
+            side = 0 if name in taken_names else 1
+            for key in ((unit, kind), (unit, "total"), ("total", kind), ("total", "total")):
+                tallies[key][side] += 1
+    units = sorted({unit for unit, _ in tallies} - {"total"}) + ["total"]
+    kinds = sorted({kind for _, kind in tallies} - {"total"}) + ["total"]
+    rows = [["unit"] + kinds] + [[unit] + ["{}/{}".format(*tallies[(unit, kind)]) for kind in kinds] for unit in units]
+    widths = [max(len(row[i]) for row in rows) for i in range(len(kinds) + 1)]
+    print("spares used/left by unit and kind:")
+    for row in rows:
+        cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        print("  " + "  ".join(cells))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -74,6 +113,7 @@ def main():
     parser.add_argument("--band", type=float, default=0.15)
     parser.add_argument("--reach", type=float, default=10.0)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--used")
     args = parser.parse_args()
 
     classes, inputs = read_lefs(args.lefs)
@@ -149,31 +189,72 @@ def main():
     for (inst, pin), net in pins.items():
         if inst.startswith("spare_"):
             spare_pins.setdefault(inst, {})[pin] = net
-    loose = []
+    # spares an ECO took
+    used = set()
+    if args.used is not None:
+        spare_names = {name for cells in groups.values() for name, _, _, _ in cells}
+        strays, twice = [], []
+        for name in read_used(args.used):
+            if name in used:
+                twice.append(name)
+            elif name in spare_names:
+                used.add(name)
+            elif name not in components:
+                strays.append(f"{name} (no such cell)")
+            elif SPARE.match(name):
+                strays.append(f"{name} (a tie cell)")
+            else:
+                strays.append(f"{name} ({components[name][0]}, outside the spare groups)")
+        if strays:
+            faults.append(f"{len(strays)} names in the used list are not spares, such as {strays[0]}")
+        if twice:
+            faults.append(f"{len(twice)} names listed twice in the used list, such as {twice[0]}")
+
+    loose, opens, idle, taken = [], [], [], []
     for group, cells in groups.items():
         own = {f"spare_{group}_tielo", f"spare_{group}_tiehi"}
         for name, master, _, _ in cells:
             nets = spare_pins.get(name, {})
+            wrong = []
             for pin in inputs.get(master, []):
                 net = nets.get(pin)
                 if net is None:
-                    loose.append(f"{name}/{pin} open")
+                    wrong.append(f"{name}/{pin} open")
+                    if name in used:
+                        opens.append(wrong[-1])
                 elif pin == "CLK":
                     if clock_source(net, pins, drivers) != args.clock:
-                        loose.append(f"{name}/CLK off {args.clock}")
+                        wrong.append(f"{name}/CLK off {args.clock}")
                 elif drivers.get(net) not in own:
-                    loose.append(f"{name}/{pin} not on its group's tie")
+                    wrong.append(f"{name}/{pin} not on its group's tie")
             for pin, net in nets.items():
                 if pin in OUTPUTS:
-                    loose.append(f"{name}/{pin} drives {net}")
-    if loose:
+                    wrong.append(f"{name}/{pin} drives {net}")
+            if name not in used:
+                loose.extend(wrong)
+            elif wrong:
+                taken.append((group, name, master, nets))
+            else:
+                idle.append(name)
+    if loose and args.used is None:
         faults.append(f"{len(loose)} spare pins wrongly connected, such as {loose[0]}")
+    elif loose:
+        faults.append(f"{len(loose)} pins of spares not in the used list wrongly connected, such as {loose[0]}")
+    if idle:
+        faults.append(f"{len(idle)} spares in the used list still as placed, such as {idle[0]}")
+    if opens:
+        faults.append(f"{len(opens)} inputs of used spares open, such as {opens[0]}")
+    if args.used is not None:
+        report_used(groups, taken, args.used)
 
     if faults:
         for fault in faults:
             print(f"SPARES FAIL  {fault}")
         sys.exit(1)
-    print(f"SPARES PASS  {spares} spares in {len(groups)} groups, every one of {len(found)} units holds a group")
+    verdict = f"SPARES PASS  {spares} spares in {len(groups)} groups, every one of {len(found)} units holds a group"
+    if args.used is not None:
+        verdict += f"; {len(taken)} used as listed, {spares - len(taken)} left as placed"
+    print(verdict)
 
 
 if __name__ == "__main__":
