@@ -18,6 +18,9 @@ mtu-synth: $(MTU_SRC)/patched
 	$(MAKE) --no-print-directory BUILD=$(MTU_SYNTH) DESIGN_JSON=$(MTU_SRC)/design.json \
 		FLOW_SETTINGS=flow/$(LP)/settings.tcl synth
 
+# Sub-makes of the ECO's own checks and views run with its folder as BUILD, where the block's own rules
+# for these files stand and are never asked for.
+ifneq ($(BUILD),$(MTU_BUILD))
 MTU_LAYOUT_INPUTS := $(LP_BUILD)/final.stamp eco/lp_mtu/plan.py eco/lp_mtu/eco.tcl flow/lib/netlist_patch.py flow/lib/load.tcl \
 	flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/clock.tcl $(SETUP) \
 	flow/$(LP)/settings.tcl $(CONSTRAINTS) tools/tools.mk
@@ -52,6 +55,8 @@ $(MTU_BUILD)/$(TOP).gds: $(MTU_BUILD)/final.stamp flow/lib/gds.py | $(MTU_BUILD)
 		> $(MTU_BUILD)/gds.log 2>&1 || { tail -20 $(MTU_BUILD)/gds.log; exit 1; }
 	@tail -2 $(MTU_BUILD)/gds.log
 
+endif
+
 mtu-gds: $(MTU_BUILD)/$(TOP).gds
 
 # the ECO's netlist against the patched RTL
@@ -76,3 +81,25 @@ mtu-check-own: mtu-layout
 	$(MTU_FLOW) check-own CHECK_DIR=build/checks_lp_mtu RESET_NETLIST=$(MTU_BUILD)/final.v
 
 mtu-build: mtu-synth mtu-gds mtu-views
+
+# the plan must refuse registers whose D logic does not hold the stated old reset value: with 1,404 for
+# the old value, bit 2 is taken to change from 1 to 0, where release 1.3 resets it to 0
+.PHONY: mtu-plan-bad
+mtu-plan-bad:
+	@mkdir -p $(MTU_BUILD)/plan_bad
+	@if $(PYTHON) eco/lp_mtu/plan.py $(MTU_START).v $(MTU_START).def --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --registers u_cdc.mtu u_regs.mtu --old 1404 --new 1200 \
+		--out $(MTU_BUILD)/plan_bad/plan.txt --table $(MTU_BUILD)/plan_bad/plan.table > $(MTU_BUILD)/plan_bad/plan.log 2>&1; then \
+		echo "mtu-plan-bad: the plan took 1,404 for the old reset value"; exit 1; fi
+	@grep -m1 'D does not hold 1 under either reset' $(MTU_BUILD)/plan_bad/plan.log \
+		|| { cat $(MTU_BUILD)/plan_bad/plan.log; echo "mtu-plan-bad: failed for another reason"; exit 1; }
+	@echo "mtu-plan-bad: the plan refuses a reset value that the netlist does not hold, as it must"
+
+# every own check of the ECO's layout: scan, clocks, cells and reset from X, the spares, the masks, the
+# patched bench's reset runs on the final netlist and its proof against the patched RTL
+MTU_OWN_CHECKS := mtu-check-own mtu-check-spares mtu-masks mtu-bench-netlist mtu-equivalence
+.PHONY: mtu-checks
+mtu-checks:
+	@failed=""; for check in $(MTU_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "mtu-checks: failed:$$failed"; exit 1; fi; echo "mtu-checks: no check failed"

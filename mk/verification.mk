@@ -53,9 +53,10 @@ model:
 	sh model/murphi/run.sh build/murphi
 
 # Every stage from the RTL to the GDS and the views of release 1.0.1, the ECO nonref on that layout with
-# its GDS and views, and the speed grade and the power derivative with theirs; then the whole sign-offs,
-# two side by side on seven cores each, the two releases first, and the own checks of the four layouts.
-# SIGNOFF_FLAGS=--record renews every configuration's rows of runs/signoff.csv.
+# its GDS and views, the speed grade and the power derivative with theirs, and the ECO lp_mtu on the
+# derivative's layout; then the whole sign-offs, two side by side on seven cores each, the two releases
+# first, the speed grade and the derivative next and the ECO alone last, and the own checks of the five
+# layouts. SIGNOFF_FLAGS=--record renews every configuration's rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES_$(TOP) ?= 0-6
 SIGNOFF_CORES_$(TOP)_nonref ?= 7-13
@@ -65,16 +66,20 @@ SIGNOFF_THREADS_$(TOP) ?= 7
 SIGNOFF_THREADS_$(TOP)_nonref ?= 7
 SIGNOFF_THREADS_$(TOP)_fast ?= 7
 SIGNOFF_THREADS_$(TOP)_lp ?= 7
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref $(TOP)_fast $(TOP)_lp
+SIGNOFF_CORES_$(TOP)_lp_mtu ?= 0-13
+SIGNOFF_THREADS_$(TOP)_lp_mtu ?= 14
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_nonref $(TOP)_fast $(TOP)_lp $(TOP)_lp_mtu
 
 # two side by side peaked at 45.6 GB of the machine's 47 GB, so never three
 SIGNOFF_FIRST := $(TOP) $(TOP)_nonref
 SIGNOFF_SECOND := $(TOP)_fast $(TOP)_lp
+SIGNOFF_THIRD := $(TOP)_lp_mtu
 
 SIGNOFF_CHECKS_$(TOP) := check-own
 SIGNOFF_CHECKS_$(TOP)_nonref := check-own-nonref
 SIGNOFF_CHECKS_$(TOP)_fast := fast-check-own
 SIGNOFF_CHECKS_$(TOP)_lp := lp-check-own
+SIGNOFF_CHECKS_$(TOP)_lp_mtu := mtu-checks
 
 # started a minute apart, so that two do not read the layout at the same time
 define signoff_start
@@ -87,12 +92,15 @@ signoff: $(BUILD)/$(TOP).gds
 	$(MAKE) --no-print-directory nonref-build
 	$(MAKE) --no-print-directory fast-gds fast-views
 	$(MAKE) --no-print-directory lp-gds lp-views
+	$(MAKE) --no-print-directory mtu-build
 	@mkdir -p build/logs
 	@status=0; echo "signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(config) on cores $(SIGNOFF_CORES_$(config)),)" \
 		"logs in build/logs"; \
 	pids=""; $(foreach config,$(SIGNOFF_FIRST),$(call signoff_start,$(config))) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	pids=""; $(foreach config,$(SIGNOFF_SECOND),$(call signoff_start,$(config))) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	pids=""; $(foreach config,$(SIGNOFF_THIRD),$(call signoff_start,$(config))) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do log=build/logs/signoff_$$config.log; grep -E '^(FAIL|OPEN|ERROR) ' $$log; tail -n 1 $$log; \
 		tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; done; \
