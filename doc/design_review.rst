@@ -368,3 +368,165 @@ in the first trial layout, before its fix.
      - low
      - none; a dynamic drop analysis is not run
      - not covered; listed as open
+
+MTU reset value
+---------------
+
+Before the layout run of release 1.4 (``babbler_vlc_lp_mtu``, the ``MTU`` reset value of 1,200 bytes
+made in metal only on release 1.3), the change record and the plan in the run record *Release 1.4
+babbler_vlc_lp_mtu* were worked through 21 cases from the requirements, the architecture,
+*BABBLER-VLC interface*, *BABBLER-VLC specification*, the integration notes and the change, without
+the RTL, the testbench or the scripts. Eight cases failed on paper, one at high severity and one at
+medium. The high one (M1) was then measured and holds for the bench's content. The fix and the
+covering run of each row are those taken after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Throughput at the new reset value. With intra macroblocks at the 3,200-bit limit (400 bytes),
+       a slice of 1,200 bytes holds two, so every second macroblock could close the slice. With every
+       attempt at T = 116 cycles, a window of 128 macroblocks would then need 128 x 116 + 64 x 366 =
+       38,272 cycles against 32,000, and the change aims exactly at coding before software writes
+       ``MTU``.
+     - high on paper, holds as measured
+     - The sustained run was made at the reset value. The workload's content at an ``MTU`` of 1,200
+       closes 199 slices in 640 macroblocks and takes 29,970 cycles for the worst window, against
+       29,989 at 1,400, since its attempts stay well under the bound T. The integration notes state
+       that the budget is shown for the workload's content, and that content which closes every
+       second macroblock needs a larger ``MTU``.
+     - ``make mtu-bench-window`` (patched RTL, no ``MTU`` written)
+   * - M2
+     - The register map of *BABBLER-VLC interface* and the integration notes still gave 1,400 as the
+       reset value, so a register test written from the map fails on release 1.4.
+     - medium
+     - Both give 1,200 for release 1.4, and the interface states each release's function and reset
+       value in one table.
+     - the patched bench's ``mtu_reset_value`` run on RTL and on the ECO netlist
+   * - M3
+     - ``rst_n`` alone in mid-traffic with a snapshot since ``sys_rst_n``. The shadow copy takes 1,200
+       while the reset is asserted, and the next picture start loads the snapshot before any
+       macroblock is coded.
+     - holds
+     - none needed
+     - ``mtu_core_reset_apply`` (``make mtu-bench``, ``make mtu-bench-netlist``)
+   * - M4
+     - ``rst_n`` alone with no snapshot since ``sys_rst_n``. The core codes at 1,200 until a load,
+       while the register reads what software wrote.
+     - holds
+     - none needed
+     - ``mtu_core_reset``
+   * - M5
+     - ``sys_rst_n`` alone in mid-traffic. The register returns to 1,200 and ``APPLY`` reads 0, and the
+       core codes on with its shadow copy.
+     - holds
+     - none needed
+     - ``mtu_sys_reset``
+   * - M6
+     - A load at a picture start that meets ``rst_n`` before, on or after the synchronizer's edge. The
+       reset wins in each order, because the old gates give the reset value and the new gates force
+       bits 3, 6, 7 and 8 while it is asserted.
+     - holds
+     - none needed
+     - sign-off ``equiv`` and ``rtl`` of the ECO netlist against the patched RTL, and the released
+       ``core_reset`` run with the patched bench
+   * - M7
+     - ``APPLY`` or a load that meets ``sys_rst_n``. The interface said that the snapshot returns to
+       its reset value, which, if built so, could mix bits of an old snapshot with 1,200 in a load.
+     - low
+     - The interface now says that ``sys_rst_n`` drops the snapshot (``APPLY`` bit 0 reads 0). The
+       snapshot has no reset, as before.
+     - the released ``sys_reset`` run with the patched bench, sign-off ``crossings``
+   * - M8
+     - A read of ``MTU`` in the first cycle after ``sys_rst_n`` ends returns 0x4B0, since the new gates
+       take nets equal to ``sys_rst`` and leave reset on the same edge as the old logic.
+     - holds
+     - none needed
+     - ``mtu_reset_value``, on RTL and on the ECO netlist
+   * - M9
+     - Scan shift. The SDFH flop selects ``SI`` inside the cell, so the new gates are off the shift
+       path, and the eight flops keep their chain connections.
+     - holds
+     - none needed
+     - ``make mtu-check-own`` (scan shift and capture on the final netlist)
+   * - M10
+     - The plan stated its rule for reset nets two ways, and one reading accepts a net that carries
+       the synchronizer's state alone, which differs from the reset in test mode. Capture patterns
+       made on release 1.3 expect the old reset bits.
+     - low
+     - The plan now states the reference as the reset after the test-mode selection. Trials 1 to 8
+       used the wrong rule and none was kept. Capture patterns of release 1.3 must be made again for
+       release 1.4 (integration notes).
+     - sign-off ``equiv`` and ``rtl`` with ``test_mode`` free, and ``make mtu-check-own``
+   * - M11
+     - A flop that stores its bit inverted would be set by an AND in front of it. The plan checks that
+       each D input gives the old reset value while the reset is asserted before it changes anything.
+     - holds
+     - none needed
+     - ``make mtu-plan-bad``, and sign-off ``equiv``
+   * - M12
+     - Timing of the new gates and of the crossing from the snapshot into the shadow copy. The gates
+       add delay on the data side only, and the snapshot is held until the load ends.
+     - holds
+     - none needed
+     - sign-off ``slack`` at SS and FF in every mode, sign-off ``crossings``
+   * - M13
+     - Six reset nets gain branches, and ``_045214_`` three of them, so every sink of those nets sees
+       a slower reset, and in shift and capture each branch is a new path from a reset pin.
+     - low
+     - The ECO's timing step reports every mode, and the models' changes are listed in the
+       integration notes (the ``cfg_`` arcs move by up to 35 ps at SS).
+     - sign-off ``slack`` in every mode and corner, ``make mtu-views``
+   * - M14
+     - Thirteen spares are taken from three groups, and ``spare_u_regs_g0`` keeps only its buffer and
+       flops, with its tie-high net driving no pin.
+     - low
+     - The floorplan record lists the spares used and left by unit and kind. The spare check holds
+       every spare that the ECO did not take to its tie nets.
+     - ``make mtu-check-spares`` and its failing run, sign-off ``routing`` and ``lvs``
+   * - M15
+     - The goal on rerouted nets equals the plan's count of 32, so one neighbouring net moved by the
+       router fails it.
+     - low
+     - none; the goal is meant to fail when the router moves any net that the plan does not name
+     - sign-off ``goals`` (``nets_rerouted``)
+   * - M16
+     - The integration notes said that without an ``APPLY`` since ``sys_rst_n`` the core keeps its reset
+       values, which is wrong after ``sys_rst_n`` alone.
+     - low
+     - The notes now say that the core keeps the copy it holds, which is the reset values only after
+       ``rst_n``.
+     - ``mtu_sys_reset``
+   * - M17
+     - A picture started before the first load codes at 1,200 with ``PIC_SIZE`` 120 x 68.
+     - holds
+     - none needed
+     - ``mtu_core_reset``, ``mtu_both_resets``, reset from X in ``make mtu-check-own``
+   * - M18
+     - A reset while the load handshake is mid-transfer keeps release 1.3's behaviour, since the
+       handshake logic is untouched.
+     - holds
+     - none needed
+     - the released ``core_reset`` and ``sys_reset`` runs with the patched bench, sign-off ``equiv``
+   * - M19
+     - The clamps at 512 and 3,500 and ``PIC_SIZE`` are untouched.
+     - holds
+     - none needed
+     - the released ``regs`` and ``mtu_edges`` runs with the patched bench
+   * - M20
+     - A value derived from ``MTU`` with its own reset elsewhere in the core would keep a figure from
+       1,400.
+     - holds
+     - none needed; the RTL has no such register
+     - ``mtu_core_reset`` (slices cut at 1,200 after ``rst_n``), sign-off ``rtl``
+   * - M21
+     - The trial routes that chose the layer range and the rule on large reset nets had no record.
+     - low
+     - The run record gives the fourteen trials and what each showed.
+     - run record *Release 1.4 babbler_vlc_lp_mtu*, section Trial routes

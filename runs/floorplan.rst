@@ -250,3 +250,66 @@ runs it on two copies of the placed DEF and passes only if it fails on both: one
 (``count 0 outside 770 to 1042``) and one without the group of ``u_sys_rst_sync`` (``no group in the
 region of 1 of 16 units: u_sys_rst_sync``). The 10 um test shows that each unit has a group beside its
 registers, not that the groups are shared in proportion, because units interleave.
+
+Spares after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 took 13 spare cells from three groups for the ``MTU`` reset value (run record *Release 1.4
+babbler_vlc_lp_mtu*). ``make mtu-check-spares`` on its final DEF, with the list
+``build/babbler_vlc_lp_mtu/spares_used.txt`` that the ECO writes, holds the other 887 as placed, with
+every input on its group's tie nets and no output connected, and reports the use by unit and kind. The
+table gives the units whose groups were used; no spare of the other 13 units was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - AO22
+     - BUF
+     - DFF
+     - INV
+     - NAND2
+     - NOR2
+     - used, left
+   * - ``u_regs`` (one group)
+     - 1, 0
+     - 0, 1
+     - 0, 2
+     - 2, 0
+     - 2, 0
+     - 2, 0
+     - 7, 3
+   * - ``u_packer`` (four groups)
+     - 1, 3
+     - 0, 4
+     - 0, 8
+     - 2, 6
+     - 1, 7
+     - 1, 7
+     - 5, 35
+   * - ``g_lane[5]`` (seven groups)
+     - 1, 6
+     - 0, 7
+     - 0, 14
+     - 0, 14
+     - 0, 14
+     - 0, 14
+     - 1, 69
+   * - block
+     - 3, 87
+     - 0, 90
+     - 0, 180
+     - 4, 176
+     - 3, 177
+     - 3, 177
+     - 13, 887
+
+The register copy's four flip-flops took every logic cell of ``spare_u_regs_g0`` but its buffer, so
+the next change on the register port finds no gate within 20 um. The shadow copy's flip-flops lie 73 to
+103 um from ``vlc_cdc``'s own group and were served by the packer's group and a lane group. Both
+show that a group at the middle of a unit's registers serves the registers near it, not the unit: the
+spare plan of a next derivative should place groups by the spread of each unit's registers, with two
+groups or more for a small unit whose registers are spread, and at least two beside a register block
+that software configures. ``make mtu-check-spares-bad`` runs the check on a copy of release 1.3's final
+DEF with one spare input moved off its tie net and passes only if the check fails on that spare when the
+list does not name it (``eco/lp_mtu/checks.rst``).
