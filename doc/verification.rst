@@ -381,3 +381,47 @@ a gate that is held open from a working one. ``make lp-gate-check`` runs the wor
 reset, each SRAM clock's rising edges and the ``clk`` cycles with that SRAM's ``ce`` high, and passes
 only when the two are equal for all 21 SRAMs. ``make lp-gate-check-bad`` holds the banks' gates open
 and must see the check fail on the twelve banks alone.
+
+Release 1.4
+-----------
+
+Release 1.4 (``babbler_vlc_lp_mtu``) changes the ``MTU`` reset value to 1,200, so its bench is the
+locked bench with ``eco/lp_mtu/tb.patch`` applied in the patched copy of the sources, with five runs of
+its own on the case ``mtu_reset`` that the patched model writes (``eco/lp_mtu/bench.rst``). Sign-off
+runs the twelve released runs with the patched bench on the patched RTL and on the final netlist, and
+its ``equiv`` and ``rtl`` checks prove the ECO's netlist against the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``mtu_reset_value``
+     - a read of ``MTU`` held across the end of ``sys_rst_n``, at power-up, after an ``APPLY`` and in
+       test mode
+     - 0x4B0 in the first cycle after the reset, then every reset value
+   * - ``mtu_core_reset``
+     - ``rst_n`` alone with no ``APPLY`` since power-up, then again after an ``APPLY`` and a quiet
+       ``sys_rst_n``
+     - the next picture's slices cut at 1,200 both times
+   * - ``mtu_core_reset_apply``
+     - ``rst_n`` alone after an ``APPLY``
+     - the next picture loads the snapshot (1,400)
+   * - ``mtu_sys_reset``
+     - ``sys_rst_n`` alone in mid-traffic
+     - 0x4B0 in the first cycle, while the core codes on at 1,400
+   * - ``mtu_both_resets``
+     - both reset pins together
+     - 0x4B0, and the next picture cut at 1,200
+
+``make mtu-bench`` runs these and the released runs that touch registers and resets on the patched
+RTL, and ``make mtu-bench-netlist`` runs the five on the ECO's final netlist. ``make mtu-bench-bad`` runs
+them on release 1.3's final netlist and passes only if four fail on the old reset value while the
+snapshot run passes. ``make mtu-bench-locked`` runs the locked bench on the patched RTL, where ``regs``,
+``sys_reset`` and ``core_reset`` must fail exactly at their read of the old reset value and every other
+run must pass. ``make mtu-bench-window`` runs the workload at an ``MTU`` of 1,200 never written and
+prints ``mb_window_cycles``. The own checks of the ECO's layout (``make mtu-checks``) add scan shift and
+capture, the clock tree, the cell mix and reset from X on the final netlist, the spare check with the
+list of spares taken, the mask comparison with release 1.3's GDS and the proof against the patched
+RTL.
