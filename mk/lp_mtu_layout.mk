@@ -103,3 +103,9 @@ mtu-checks:
 	@failed=""; for check in $(MTU_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "mtu-checks: failed:$$failed"; exit 1; fi; echo "mtu-checks: no check failed"
+
+# the ECO's wires around each copy's registers and spares, new and removed shapes against release 1.3
+.PHONY: mtu-picture
+mtu-picture:
+	$(MERGE_GDS) eco/lp_mtu/picture.py $(LP_BUILD)/$(TOP).gds $(MTU_BUILD)/$(TOP).gds $(MTU_BUILD)/final.def \
+		$(MTU_BUILD)/plan.txt runs/$(MTU)_eco.png $(CELL_LEFS) $(MACRO_LEFS)

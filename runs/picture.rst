@@ -245,3 +245,20 @@ Small copy
 picture-small``, which runs ffmpeg on ``babbler_vlc_routed.png``. The copy was made with ffmpeg 7.1.6
 and has the SHA-256 ``88d590a5cdf537d4844dab1a36af8ec3ea6425e874c42b6ddb1940a62890090e``. The same
 command gave the same file twice.
+
+Release 1.4
+-----------
+
+The routed layout of release 1.4 differs from release 1.3's only in its wires, so its picture is the
+change itself. ``babbler_vlc_lp_mtu_eco.png`` is drawn by ``make mtu-picture`` (``eco/lp_mtu/picture.py``)
+from the GDS files of releases 1.3 and 1.4, the ECO's ``final.def`` and its plan, at 24 pixels per um:
+one panel around the register copy's four flip-flops and its seven spares, one around the shadow copy's
+four and its six. M2 to M4 of release 1.4 are drawn in grey, shapes that release 1.4 adds in the layer's
+colour and shapes it removes in blue, the flip-flops in green and the spares in black. The empty areas
+are SRAMs, which are abstracts in both GDS files, and the die's edge. The ECO adds 0.75 um2 of metal on
+M2 to M4 in the first panel and 2.91 um2 in the second. It was drawn from the layout that ``make
+mtu-layout`` and ``make mtu-gds`` built at afe3477 (``final.def`` SHA-256 ``847f1d65...``), and has
+SHA-256 ``de20bfb6fe7346797408d52c11c63059b41183b1a84fc9b1fbc7134c93f2dc89``.
+
+.. image:: babbler_vlc_lp_mtu_eco.png
+   :width: 600
