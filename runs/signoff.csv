@@ -44,6 +44,21 @@ babbler_vlc_lp,setup_slack_ns,0.062288
 babbler_vlc_lp,synth_cells,82815
 babbler_vlc_lp,timed_endpoints,110670
 babbler_vlc_lp,wire_length_um,919576
+babbler_vlc_lp_mtu,bench_mb_window_cycles,29989
+babbler_vlc_lp_mtu,cell_area_um2,14075.1
+babbler_vlc_lp_mtu,core_area_um2,67371.3
+babbler_vlc_lp_mtu,core_aspect,1.6
+babbler_vlc_lp_mtu,die_area_um2,69694.7
+babbler_vlc_lp_mtu,excepted_endpoints,254
+babbler_vlc_lp_mtu,exceptions,11
+babbler_vlc_lp_mtu,hold_slack_ns,0.00518
+babbler_vlc_lp_mtu,max_delays_ns,1.021
+babbler_vlc_lp_mtu,period_ns,1.021
+babbler_vlc_lp_mtu,power_mw,111.088
+babbler_vlc_lp_mtu,setup_slack_ns,0.062288
+babbler_vlc_lp_mtu,synth_cells,82369
+babbler_vlc_lp_mtu,timed_endpoints,110670
+babbler_vlc_lp_mtu,wire_length_um,919753
 babbler_vlc_nonref,bench_mb_window_cycles,29989
 babbler_vlc_nonref,cell_area_um2,13828.4
 babbler_vlc_nonref,core_area_um2,67371.3
