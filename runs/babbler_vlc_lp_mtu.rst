@@ -234,3 +234,59 @@ used it, and none of their layouts was kept. In trials 2 to 11 the router routed
 ``net6889`` again in whole wherever they gained a branch, on M2 to M7, and at M2 to M3 it also moved up
 to eight neighbouring nets to make room. In trial 14 it routed ``net8517`` again in whole. Trial 12 is
 the plan.
+
+Layout run
+----------
+
+The layout of record is the one that ``make signoff`` at 6cceb97 built in a clean clone (run record
+*Releases*, section Release 1.4), from release 1.3's ``final.def`` 0c599eda…, which it built again with
+that checksum. The plan step wrote the plan above unchanged. The ECO stage took about 40 s on four
+threads: the plan 16 s, the route step 18 s (3.6 s of it detailed routing), and the three timing
+sessions 17 s. Its figures from the router's timer on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+   * - nets routed again, nets given a branch
+     - 
+     - 26, 6
+   * - routing violations, wiring faults
+     - 0, 0
+     - 0, 0
+   * - setup at SS in ``func``, ``shift``, ``capture``
+     - +52.3, +250.6, +372.1 ps
+     - +52.3, +222.2, +372.1 ps
+   * - hold at FF, every mode
+     - +5.4 ps
+     - +5.4 ps
+   * - worst setup through a spare, SS, ``func``
+     - 
+     - +120.4 ps
+
+The release 1.3 column is the same timing step run on release 1.3's final layout. Shift loses 28.4 ps
+on its worst path, from ``sys_rst_n`` through the register port's reset net ``_045214_``, which took
+three branches, to the synchronizer that resets the core side of the handshakes; that path has its own
+bound of one core period and keeps 222.2 ps. The router moved no wire that the plan does not name: 32 nets have new wires, the 26 routed again and
+the six given a branch, and every other net's routing in the DEF is the same text as release 1.3's.
+``final.def`` has SHA-256 847f1d65…, ``final.v`` 22fa6526… and the GDS b1531c60…, a checksum that
+changes with the dates in the cell headers; the same commands in the work tree at afe3477 gave the same
+``final.def``.
+
+Sign-off
+--------
+
+In the same ``make signoff`` at 6cceb97, sign-off on ``signoff/babbler_vlc_lp_mtu.toml`` gave SIGNOFF
+PASS with 30 checks passed. ``frozen`` passed all 16 of its items against release 1.3's ``final.def``:
+ports, pins, pin order, outline, placement, base layers, clock tree and the layers M6 to M9, V5 to V8
+and Pad. Every goal set before the run was met: cells added, removed, resized and moved 0, nets rerouted
+32 of at most 32, setup slack at SS +62.3 ps (at least +60.0) and hold slack at FF +5.2 ps (at least
++3.6). ``equiv`` and ``rtl`` passed against the patched RTL. ``make mtu-checks`` in the same run passed
+its five checks: scan, clocks, cells and reset from X, the spares with the list of the 13 taken, the
+masks, the patched bench's reset runs on the final netlist, and the proof of the final netlist against
+the patched RTL. The release run of sign-off is in run record *Releases*, section Release 1.4.

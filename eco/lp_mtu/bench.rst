@@ -242,4 +242,6 @@ Limits
   corner's RVT models standing in for the other threshold voltages. The released runs were not run on
   a netlist.
 * The new runs are not in the bench list of the copy's ``design.json``, which holds the twelve
-  released runs that the sign-off takes, and ``mtu-bench-ci`` is not yet part of CI.
+  released runs that the sign-off takes; ``make mtu-checks`` runs them on the final netlist
+  (``mtu-bench-netlist``) and CI runs ``mtu-bench-ci`` and ``mtu-bench-locked`` on the RTL since
+  6cceb97.

@@ -169,9 +169,12 @@ names and on a missing list.
 Not run
 -------
 
-``make mtu-masks`` and ``make mtu-check-spares`` were not run on the
-ECO's final outputs, which were still being made. The mask comparison was
-not run with another thread count or tile size than four and 50 um.
+When this record was first written, ``make mtu-masks`` and ``make
+mtu-check-spares`` had not yet been run on the ECO's final outputs. Both
+ran, and passed, within ``make mtu-checks`` of the clean-clone ``make
+signoff`` at 6cceb97 (run record *Releases*, section Release 1.4). The
+mask comparison was not run with another thread count or tile size than
+four and 50 um.
 
 Limits
 ------
