@@ -269,6 +269,11 @@ sessions 17 s. Its figures from the router's timer on its own extraction:
      - 
      - +120.4 ps
 
+The plan allowed the masks M1 to M5 and V1 to V4. The layer-by-layer comparison of the two GDS files
+(``make mtu-masks`` within ``make mtu-checks`` of the same run) found M2, M3, M4 and V1 to V4 changed
+and M1 and M5 with no difference in their drawn shapes, so release 1.4 needs seven new masks; the
+comparison of trial 12's DEF text, which also lists M1 and M5, was not looked into further.
+
 The release 1.3 column is the same timing step run on release 1.3's final layout. Shift loses 28.4 ps
 on its worst path, from ``sys_rst_n`` through the register port's reset net ``_045214_``, which took
 three branches, to the synchronizer that resets the core side of the handshakes; that path has its own
