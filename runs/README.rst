@@ -278,6 +278,18 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,075
      - 98,509
+   * - release 1.4, the metal-only ECO on release 1.3's routed layout beside the four releases, clean
+       clone (``make signoff``); its route is incremental, with no global route of its own
+     - 2026-12-22
+     - 6cceb97
+     - ECO, GDS, views, sign-off
+     - +52.3
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 14,075
+     - 98,509
 
 Records
 -------
@@ -312,7 +324,7 @@ Records
    * - ``views.rst``
      - the hand-off views, their read-back check and the models against the block
    * - ``release.rst``
-     - releases 1.0, 1.0.1, 1.1, 1.2 and 1.3: commands, verdicts, checksums, and targets against
+     - releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4: commands, verdicts, checksums, and targets against
        results, and the make targets
    * - ``eco_nonref.rst``
      - the layout ECO of non-reference P pictures (release 1.1) on the release 1.0.1 database, and its
@@ -324,6 +336,9 @@ Records
    * - ``babbler_vlc_lp.rst``
      - the power derivative: release 1.0.1's power by kind and unit, the SRAMs' accesses, the plan, the
        SRAM clock gates and their size, power, the scan inputs and the models at 40 ps
+   * - ``babbler_vlc_lp_mtu.rst``
+     - release 1.4, the metal-only ECO of the ``MTU`` reset value on release 1.3's routed layout: the
+       plan from its final netlist, the trial routes, the layout run and its sign-off
 
 ``babbler_vlc_placed.png`` is the placed layout of the last run in the table before the speed grade's
 rows, without wires, and ``babbler_vlc_routed.png`` the routed layout with the cells coloured by unit,
@@ -331,3 +346,5 @@ the SRAMs and the channels between them, and the signal wires of M2 to M7 as a f
 (``picture.rst``). ``babbler_vlc_small.png`` is the routed picture scaled to 600 pixels wide by
 ``make picture-small``. ``babbler_vlc_fast_routed.png`` and ``babbler_vlc_lp_routed.png`` are the
 routed layouts of the speed grade and the power derivative (``make fast-picture``, ``make lp-picture``).
+``babbler_vlc_lp_mtu_eco.png`` shows release 1.4's new and removed M2 to M4 shapes around each copy's
+flip-flops and spares against release 1.3's GDS (``make mtu-picture``).
