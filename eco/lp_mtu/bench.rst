@@ -205,7 +205,8 @@ case).
 
 The new runs take 465, 381,871, 16,852, 20,830 and 183,368 cycles of ``clk``. The run on the ECO's
 netlist read ``final.v`` with a SHA-256 beginning ``22fa6526ede290cb``, written while the ECO's layout
-was still being made, and must be repeated on the netlist that is released.
+was still being made. The released netlist has the same checksum, and ``mtu-bench-netlist`` passed on
+it again within ``make mtu-checks`` of the clean-clone ``make signoff`` at 6cceb97.
 
 The runs were also seen to fail on copies of the patched RTL with one fault each:
 
