@@ -1623,17 +1623,15 @@ module babbler_vlc_tb;
     sys_reset_pulse(5, 1'b1);
 
     // a picture start while the register port is held in reset, after an APPLY of other settings: its
-    // load meets the reset and ends without a copy, so the picture keeps the shadow copy
+    // load meets the reset and ends without a copy, so the picture keeps the shadow copy and is coded
+    // and sent whole before the reset ends
     quiet_at(quiet - 1);
     reg_write(ADDR_MTU, 32'd600);
     reg_write(ADDR_PIC_SIZE, 32'h0003_0004);
     reg_write(ADDR_APPLY, 32'd1);
     @(negedge sys_clk);
     sys_reset_enter(1'b1);
-    pause_index = -1;
-    while (!(history_index.size() > 0 && history_index[$] == quiet - 1 && history_mb[$] >= 1)) @(posedge clk);
-    wait_clk(300);
-    @(negedge sys_clk);
+    quiet_at(quiet);
     sys_reset_leave(1);
 
     // with nothing in flight, after an APPLY of other settings: the snapshot is gone, so the later
