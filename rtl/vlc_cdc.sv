@@ -73,7 +73,9 @@ module vlc_cdc (
   // the core side of both handshakes is reset from sys_rst, not rst, so a
   // core reset never cuts a handshake in half. A load that a core reset
   // meets runs to its end without a copy or load_done. This needs sys_rst
-  // to last three clk cycles, which one sys_clk cycle does.
+  // to last three clk cycles, which one sys_clk cycle does. While cross_rst
+  // is up, a load that the core asks for, or has under way, ends at once
+  // without a copy, so the core goes on coding with its shadow copy.
   vlc_sync u_sync_cross_rst (
     .clk (clk),
     .rst (1'b0),
@@ -156,7 +158,8 @@ module vlc_cdc (
     end
   end
 
-  assign load_finish = load_state == LOAD_ASK && answered && load_owned && !cross_rst;
+  assign load_finish = (load_state == LOAD_ASK && answered && load_owned && !cross_rst)
+                       || (cross_rst && load_req && !load_done);
 
   // shadow copy
   always_ff @(posedge clk) begin
@@ -167,7 +170,7 @@ module vlc_cdc (
       height_mbs <= 9'd68;
     end else begin
       load_done <= load_finish;
-      if (load_finish && answer_copy_sync) begin
+      if (load_finish && answer_copy_sync && !cross_rst) begin
         mtu <= snap_mtu;
         width_mbs <= snap_width;
         height_mbs <= snap_height;
