@@ -3,10 +3,11 @@ LANES ?= 6
 BUILD ?= build/$(TOP)
 
 # A configuration other than the block's own (the speed grade) gives its mode constraints and a file
-# of flow settings read after the block's.
+# of flow settings read after the block's. The pins are frozen, so every layout places them from the
+# views' pin table.
 SDC_DIR ?= constraints
 FLOW_SETTINGS ?=
-PIN_TABLE ?=
+PIN_TABLE ?= views/$(TOP)_pins.rst
 export SDC_DIR FLOW_SETTINGS PIN_TABLE
 export SYNTH_SDC := $(SDC_DIR)/func.sdc
 
