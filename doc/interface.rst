@@ -144,7 +144,7 @@ Ports
      - in
      - 1
      - sys_clk
-     - register request and write enable, held until acknowledged
+     - register request and write enable, one cycle for each access
    * - ``cfg_addr``
      - in
      - 16
@@ -581,17 +581,22 @@ it has no blocks), ``q_ready`` stays 0 while any macroblock of the picture
 is undecided and no resent record is awaited, and while a notice or
 re-request waits on the ``q_redo_`` port. Every notice and re-request
 therefore concerns the picture of the last record that the quantizer
-transferred. The last beat itself may have to wait one cycle more than
-other beats, because ``q_ready`` comes from a register.
+transferred. The quantizer must take a notice or re-request whatever it
+offers on ``q_``, because ``q_ready`` can stay 0 until it does. The last
+beat itself may have to wait one cycle more than other beats, because
+``q_ready`` comes from a register.
 
 Registers
 ---------
 
 Registers sit on ``sys_clk``. Reads of reserved bits and of unmapped
 addresses return 0; writes to them, and to read-only registers, are
-acknowledged and have no effect. ``cfg_ack`` rises exactly one cycle after
-a request is first seen and lasts one cycle; the requester must drop
-``cfg_req`` in the cycle of the acknowledge or change to its next access.
+acknowledged and have no effect. Every ``sys_clk`` cycle in which
+``cfg_req`` is 1 is one access, and ``cfg_ack`` is 1 in the cycle after it,
+so a requester holds ``cfg_req`` for one cycle. A request that stands while
+the port leaves reset is taken on the rising edge after the one on which it
+leaves reset, or with ``test_mode`` = 1 on the first rising edge after
+``sys_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +662,11 @@ same ``STATUS`` bit in one cycle leave the bit set.
 The core codes with a shadow copy of ``MTU`` and ``PIC_SIZE``. At every
 picture start (a record with ``pic_start``) the core asks for the
 snapshot; when one exists, it loads it before coding the picture, and
-otherwise keeps its present copy. An ``APPLY`` write while the core is
+otherwise keeps its present copy. A picture takes the snapshot as it
+stands at most 6 ``sys_clk`` cycles after the last beat of its first
+macroblock is transferred. An ``APPLY`` acknowledged before the record with
+``pic_start`` is transferred always reaches that picture, and one
+acknowledged later may reach it or the next picture. An ``APPLY`` write while the core is
 loading takes effect after the load ends, so a load never mixes two
 snapshots. Software writes ``MTU`` and ``PIC_SIZE`` first and ``APPLY``
 last. After ``rst_n`` the shadow copy holds the reset values until the
