@@ -47,15 +47,15 @@ proc sinks {clock} {
     return $found
 }
 
-# most sinks off the port net
-proc has_tree {clock pins} {
+# sinks on the port net
+proc port_sinks {clock pins} {
     set direct 0
     foreach pin [dict values $pins] {
         if {[get_full_name [get_nets -of_objects $pin]] eq $clock} {
             incr direct
         }
     }
-    expr {$direct <= [dict size $pins] / 2}
+    return $direct
 }
 
 # late rising arrival, derated
@@ -127,13 +127,24 @@ proc routed {} {
 }
 
 proc main {} {
+    # A layout after the clock tree (final, routed or cts) must have one; only a placed layout may
+    # come with ideal clocks.
+    if {![info exists ::env(CLOCK_TREE_REQUIRED)] || $::env(CLOCK_TREE_REQUIRED) ni {0 1}} {
+        fail "CLOCK_TREE_REQUIRED must be 0 or 1"
+    }
     read_layout
     set propagated 1
+    set bare {}
     foreach clock $::clocks {
         set pins($clock) [sinks $clock]
-        if {![has_tree $clock $pins($clock)]} {
+        set direct [port_sinks $clock $pins($clock)]
+        if {$direct > [dict size $pins($clock)] / 2} {
             set propagated 0
+            lappend bare "$clock $direct of [dict size $pins($clock)] sinks on the port net"
         }
+    }
+    if {!$propagated && $::env(CLOCK_TREE_REQUIRED)} {
+        fail "no clock tree on a layout after clock-tree synthesis: [join $bare {, }]"
     }
     if {$propagated} {
         set_propagated_clock [all_clocks]
