@@ -48,14 +48,24 @@ Views
      - built; ASAP7 has one set of extraction rules, so the three are the
        same extraction
      - ``make views``
-   * - constraints by mode
-     - ``build/views/sdc/``
-     - built, copies of ``constraints/``
+   * - constraints of modes ``func``, ``shift`` and ``capture`` at SS, TT
+       and FF, each readable alone
+     - ``build/views/sdc/babbler_vlc_func_ss.sdc`` and the other eight
+     - built, written flat by the timer with the port budgets placed on
+       the corner's built tree and the clocks propagated
+     - ``make views``, one session a mode and corner
+   * - constraints of the Liberty models (``func`` without port drivers)
+     - ``build/views/sdc/babbler_vlc_views_ss.sdc``, ``_tt``, ``_ff``
+     - built, written flat in the models' sessions
      - ``make views``
 
 ``make views`` reads the LEF back into a database beside the layout's DEF
 and each Liberty into the timer, and fails when a pin, the size, a pin layer
 or a clock arc differs from the layout (``VIEWS PASS`` on the final layout).
+It also reads each constraint file alone beside the views' netlist from an
+empty folder and fails on an error, a warning or a ``source`` command. Mode
+``capture`` is the only one that times the paths between ``clk`` and
+``sys_clk`` for hold; a chip that times its scan capture must use it.
 The Liberty models leave out the ports' driving cell and the 5% derates,
 which the chip applies with its own drivers. The chip must derate every
 delay arc of a model by 5% either way (1.05 late and 0.95 early, on the

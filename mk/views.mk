@@ -7,7 +7,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_tt := $(TT_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
-VIEW_MODES := func shift views
+VIEW_MODES := func shift capture
 # clock and data transitions (ps) at which the models are compared with the block, in pairs
 VIEWS_TRANSITIONS ?= 0 0
 
@@ -15,9 +15,10 @@ VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
 VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_TABLES := $(VIEWS_DIR)/$(TOP)_pins.rst $(VIEWS_DIR)/$(TOP)_chains.rst
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_TABLES)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 VIEWS_INPUTS := flow/views/layout.tcl flow/lib/extract.tcl flow/lib/extract_session.tcl flow/views/timing.tcl flow/views/abstract.py flow/views/liberty.py \
 	flow/views/chains.py flow/views/compare.py checks/scan_shift.py $(SETUP) tools/tools.mk \
-	$(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc
+	$(foreach mode,$(VIEW_MODES) views,$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc
 
 # the check's inputs; views-check-bad points them at damaged copies
 VIEWS_CHECK_LEF ?= $(VIEW_LEF)
@@ -26,11 +27,13 @@ VIEWS_CHECK_LOG ?= $(VIEWS_DIR)/logs/check.log
 VIEWS_CHECK = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: views views-update views-check views-check-bad views-compare views-compare-bad
+.PHONY: views views-update views-check views-check-bad views-compare views-compare-bad views-sdc-check views-sdc-check-bad
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_SDC)
 	@$(MAKE) --no-print-directory views-check
 	@$(MAKE) --no-print-directory views-compare
+	@$(MAKE) --no-print-directory views-sdc-check
+	@$(MAKE) --no-print-directory views-sdc-check-bad
 
 # the built views become the committed ones; sign-off's rebuilt check compares the two afterwards
 views-update: views
@@ -51,7 +54,7 @@ $(VIEWS_DIR)/source.stamp: FORCE
 		&& echo "$$origin" > $(VIEW_SOURCE).origin; fi
 	$(call stamp,$(VIEW_SOURCE).odb $(VIEW_SOURCE).def $(VIEWS_INPUTS),$(VIEWS_TARGET) $(VIEWS_FROM) $(LEF_LIST) $(SLOW_LIBS) $(TT_LIBS) $(FAST_LIBS) $(VIEWS_TRANSITIONS))
 
-# netlist without fillers, raw abstract, M8 straps, one SPEF for every corner, the constraints by mode
+# netlist without fillers, raw abstract, M8 straps, one SPEF for every corner
 $(VIEWS_DIR)/layout.done: $(VIEWS_DIR)/source.stamp
 	rm -rf $(VIEWS_DIR)/raw $(VIEWS_DIR)/sdc $(VIEWS_DIR)/report $(VIEWS_DIR)/*.spef
 	mkdir -p $(VIEWS_DIR)/raw $(VIEWS_DIR)/sdc $(VIEWS_DIR)/report $(VIEWS_DIR)/logs
@@ -59,8 +62,17 @@ $(VIEWS_DIR)/layout.done: $(VIEWS_DIR)/source.stamp
 		|| { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do ln -f $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef || exit 1; done
 	rm $(VIEWS_DIR)/$(TOP).spef
-	cp $(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) constraints/$(TOP).sdc $(VIEWS_DIR)/sdc/
 	touch $@
+
+# the constraints of each mode written out flat, one session a mode and corner
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+$(VIEWS_DIR)/sdc/$(TOP)_%.sdc: $(VIEWS_DIR)/layout.done flow/views/modes.tcl
+	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) CORNER_LIBS_LIST="$(VIEW_LIBS_$(call view_corner,$*))" \
+		VIEWS_FROM=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views/modes.tcl > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1; }
+	$(CHECK_LOG) layout $(VIEWS_DIR)/logs/sdc_$*.log
+	@tail -1 $(VIEWS_DIR)/logs/sdc_$*.log
 
 # one session a corner, each with only that corner's Liberty
 $(VIEWS_DIR)/raw/$(TOP)_%.lib: $(VIEWS_DIR)/layout.done
@@ -139,3 +151,39 @@ expect_optimistic = $(PYTHON) flow/views/compare.py ss $(1) $(2) $(VIEWS_DIR)/ba
 	if [ $$status -eq 0 ]; then echo "views-compare-bad: the comparison passed the $(3) input"; exit 1; fi; \
 	grep -q -F '$(4)' $(VIEWS_DIR)/bad_compare/compare_$(3).log \
 		|| { echo "views-compare-bad: the $(3) input failed for another reason"; exit 1; }
+
+# Each flat constraint file read alone beside the views' netlist with its corner's Liberty, in a folder
+# that holds nothing else, the files side by side. A file fails on an error, on a warning while it is
+# read, on a source command and on clocks other than clk and sys_clk.
+VIEWS_SDC_CHECK_FILES ?= $(VIEW_SDC)
+VIEWS_SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc_read
+sdc_corner = $(or $(filter $(VIEW_CORNERS),$(lastword $(subst _, ,$(basename $(notdir $(1)))))),ss)
+sdc_log = $(abspath $(VIEWS_SDC_CHECK_DIR))/$(notdir $(basename $(1))).log
+views-sdc-check:
+	@rm -rf $(VIEWS_SDC_CHECK_DIR) && mkdir -p $(VIEWS_SDC_CHECK_DIR)/empty
+	@$(foreach file,$(VIEWS_SDC_CHECK_FILES),$(call sdc_read,$(abspath $(file)),$(call sdc_log,$(file)),$(VIEW_LIBS_$(call sdc_corner,$(file))))) wait
+	@status=0; $(foreach file,$(VIEWS_SDC_CHECK_FILES),$(call sdc_verdict,$(abspath $(file)),$(call sdc_log,$(file)))) \
+	if [ $$status != 0 ]; then echo "views-sdc-check: a constraint file cannot be read alone"; exit 1; fi; \
+	echo "views-sdc-check: $(words $(VIEWS_SDC_CHECK_FILES)) constraint files read alone"
+
+sdc_read = (cd $(VIEWS_SDC_CHECK_DIR)/empty && SDC=$(1) NETLIST=$(abspath $(VIEWS_DIR)/$(TOP).v) TOP=$(TOP) \
+	LIBS="$(abspath $(3) $(MACRO_LIBS))" $(VIEWS_CHECK) $(abspath checks/sdc_read.tcl) > $(2) 2>&1; echo $$? > $(2).status) &
+
+sdc_verdict = result=$$(cat $(2).status); warnings=$$(sed -n '/^sdc read: start/,/^sdc read: end/p' $(2) | grep -c -i -E 'warning|error'); \
+	sources=$$(grep -c -E '^[[:space:]]*source[[:space:]]' $(1)); \
+	if [ "$$result" = 0 ] && [ $$warnings = 0 ] && [ $$sources = 0 ] && grep -q '^sdc read: clocks' $(2); then \
+		echo "SDC PASS  $(notdir $(1)): $$(grep '^sdc read: clocks' $(2) | cut -c 11-)"; \
+	else echo "SDC FAIL  $(notdir $(1)): exit $$result, $$warnings warnings, $$sources source commands, log in $(2)"; \
+		sed -n '/^sdc read: start/,$$p' $(2) | grep -i -E '^SDC FAIL|warning|error' | head -3; status=1; fi;
+
+# the check on a copy of the source constraints of mode func, which read other files and the
+# sign-off's procedures; passes only when the check fails on it
+views-sdc-check-bad:
+	@rm -rf $(VIEWS_DIR)/sdc_bad && mkdir -p $(VIEWS_DIR)/sdc_bad
+	cp $(SDC_DIR)/func.sdc $(VIEWS_DIR)/sdc_bad/$(TOP)_func_ss.sdc
+	@if $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK_FILES=$(VIEWS_DIR)/sdc_bad/$(TOP)_func_ss.sdc \
+		VIEWS_SDC_CHECK_DIR=$(VIEWS_DIR)/sdc_bad/read; then \
+		echo "views-sdc-check-bad: the check passed the source constraints of mode func"; exit 1; fi
+	@grep -q -E '^SDC FAIL|couldn.t read file' $(VIEWS_DIR)/sdc_bad/read/$(TOP)_func_ss.log \
+		|| { echo "views-sdc-check-bad: failed for another reason"; exit 1; }
+	@echo "views-sdc-check-bad: the check failed on the source constraints of mode func, as it must"
