@@ -530,3 +530,49 @@ covering run of each row are those taken after the review.
      - low
      - The run record gives the fourteen trials and what each showed.
      - run record *Release 1.4 babbler_vlc_lp_mtu*, section Trial routes
+
+After release 1.4
+-----------------
+
+After release 1.4 three faults were found at the ports and in the hand-off of every release, and a
+fourth in the flow when the five layouts were made again with their fixes. Each row gives the case
+that failed, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - ``sys_rst_n`` held low from before a picture start: the core side of the snapshot handshake
+       is held in reset, so the load never ends and macroblock control waits in ``LOAD``. Nothing
+       of the picture is coded until the reset ends, and the quantizer's stream backs up. The
+       bench's register-port reset ended before the stall could show.
+     - high
+     - While ``cross_rst`` is 1, a load that is asked for or under way ends at once with
+       ``load_done`` and no copy.
+     - ``test=sys_reset``, which holds the reset until that picture has been coded and sent
+   * - A2
+     - The hand-off constraints had no mode ``capture``, the only one that times the crossings for
+       hold, and the copies sourced files of this checkout and of the sign-off installation, so
+       they could not be read elsewhere.
+     - high
+     - ``make views`` writes ``func``, ``shift`` and ``capture`` flat at each corner and reads each
+       file back alone.
+     - ``make views`` (``views-sdc-check``, ``views-sdc-check-bad``) for every release
+   * - A3
+     - The clock check passed ``CLOCKS NOT JUDGED`` on any layout, so a final layout whose clock
+       reaches its sinks from the port net would pass ``make signoff``.
+     - medium
+     - After the tree only ``CLOCKS PASS`` passes.
+     - ``check-clocks`` and ``check-clocks-bad`` in each release's own checks
+   * - A4
+     - A new layout of release 1.0.1 placed 377 of its pins elsewhere along their edges, since the pin
+       placer follows the netlist.
+     - high
+     - Every layout places the pins from the views' pin table.
+     - the views' comparison of LEF and pin table with release 1.0.1's, sign-off ``rebuilt``

@@ -242,7 +242,9 @@ must take ``rst_n`` as its own reset: a core reset cuts the NAL unit in
 flight, which then ends without ``m_axis_tlast``, and the DMA drops it. The
 encoder core's quantizer can keep running through a core reset, because
 the block drops beats until the next picture start, but it must forget any
-re-request that it had not answered.
+re-request that it had not answered. A reset of the register port alone,
+however long, does not stop the core: pictures that start during it are
+coded and sent with the copy the core holds.
 
 Before the first picture, software writes ``MTU`` (0x0004) and
 ``PIC_SIZE`` (0x0008) and then 1 to ``APPLY`` (0x000C); the block takes the

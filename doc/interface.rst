@@ -694,8 +694,11 @@ values, and the register port goes on acknowledging every access.
 
 ``sys_rst_n`` alone: the registers and the counters return to their reset
 values, the snapshot is dropped (``APPLY`` bit 0 reads 0), ``cfg_ack`` stays
-0, and the core goes on coding with its shadow copy. A load that meets the reset ends without a copy. Counter
-events during the reset are lost.
+0, and the core goes on coding with its shadow copy for as long as the
+reset lasts. A load that meets the reset, or that a picture start asks for
+while the port is in reset, ends at once without a copy, so every picture
+is coded and sent during the reset. Counter events during the reset are
+lost.
 
 With ``test_mode`` = 1 both reset pins act directly, without their
 synchronizers.

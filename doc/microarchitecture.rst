@@ -436,7 +436,11 @@ Registers (``vlc_regs``, ``vlc_cdc``)
 ``vlc_regs`` holds the register map on ``sys_clk``. ``vlc_cdc`` holds the
 snapshot handshake and the core's shadow copy: ``load_req`` from
 macroblock control at a picture start, ``load_done`` back, and ``mtu``,
-``width_mbs``, ``height_mbs`` to the core. Core events (slice closed,
+``width_mbs``, ``height_mbs`` to the core. The core side of the handshake
+is reset by ``cross_rst``, ``sys_rst`` synchronized to ``clk``; while it is
+1, a load that macroblock control asks for, or has under way, ends at once
+with ``load_done`` and no copy, so macroblock control never waits on a
+register port in reset. Core events (slice closed,
 macroblock committed, re-request, oversize, level error, format error)
 cross to ``sys_clk`` and are counted there; events may come in
 consecutive core cycles and none is lost while both domains are out of
