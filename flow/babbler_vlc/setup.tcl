@@ -62,6 +62,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin 5
 set hold_buffer_percent 10
 
+# ECO stage, limits. Sign-off's timer gives slews on nets that case analysis holds constant, the scan
+# enable tree among them, where the router's timer gives none, so the limits are counted and repaired
+# with these ports free.
+set electrical_free_ports {scan_en test_mode}
+
 # ECO stage, capture pass. Sign-off's extraction puts the clk trunk about 8 ps later at FF than the
 # flow's own, which paths inside one tree do not feel and paths between clk and sys_clk do, so the
 # pass repairs those against a larger hold uncertainty.

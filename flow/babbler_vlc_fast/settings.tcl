@@ -12,11 +12,6 @@ set extraction_session 1
 # crossings between clk and sys_clk are repaired against the constraints' own 8 ps like every path.
 set crossing_hold_uncertainty 8
 
-# ECO stage, limits
-# The grade's scan enable tree held slews over the limit that only sign-off's timer showed, because
-# the router's timer gives none on a net that case analysis holds constant.
-set electrical_free_ports {scan_en test_mode}
-
 # ECO stage, parasitics before the constraints, as sign-off reads them
 set parasitics_first 1
 
