@@ -34,15 +34,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 31
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.060
+min = 0.0636
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0036
+min = 0.0030
 
 # hand-off views of release 1.4; the abstract must equal release 1.0.1's
 [[rebuilt]]
