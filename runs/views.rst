@@ -663,3 +663,37 @@ Against the models of the run at 68d25df on the layout before the capture pass, 
 ``sys_rst_n`` to ``clk`` moved most: its path to the first stage of ``u_cdc.u_sync_cross_rst`` now
 runs through the new hold buffers, so at SS its setup arc grew from 241.1 to 451.7 ps and its hold
 arc fell from 84.8 to -100.1 ps. Every other arc of 111 changed pins moved by less than 0.5 ps.
+
+Constraints by mode
+-------------------
+
+Until f8220f9, ``make views`` copied ``func.sdc``, ``shift.sdc``, ``views.sdc`` and
+``constraints/babbler_vlc.sdc`` into the views' ``sdc/`` folder. Mode ``capture``, the only one that
+times the 62 endpoints between ``clk`` and ``sys_clk`` for hold, was not among them in any release, and
+each copy begins by sourcing ``constraints/babbler_vlc.sdc`` by a path relative to the reader's folder,
+which in turn sources the sign-off installation's ``sdc.tcl``. Outside this checkout the copies fail at
+their first line, and inside it they read the working files. Only the models' own constraints were
+written flat.
+
+``flow/views/modes.tcl`` now writes each of ``func``, ``shift`` and ``capture`` flat, one session a
+mode and corner with that corner's Liberty and SPEF only, after placing the port budgets on the built
+tree and propagating the clocks, as the sign-off reads them. ``views-sdc-check`` reads every file alone
+(``checks/sdc_read.tcl``) beside the views' netlist with its corner's Liberty, from an empty folder, and
+fails on an error, a warning while the file is read, a ``source`` command, or clocks other than
+``clk`` and ``sys_clk``. ``views-sdc-check-bad`` runs it on a copy of ``constraints/func.sdc`` and
+passes only when it fails.
+
+In ``make views THREADS=8`` on a clone of f8220f9, release 1.0.1's layout, the nine sessions took 3 s
+each, the files hold 1,545 lines (``func``, ``shift``) and 1,533 (``capture``), and the check took
+about 25 s with the files side by side::
+
+    SDC PASS  babbler_vlc_func_ss.sdc: clocks clk sys_clk
+    ...
+    SDC PASS  babbler_vlc_capture_ff.sdc: clocks clk sys_clk
+    views-sdc-check: 9 constraint files read alone
+    SDC FAIL  /work/b30/build/views/sdc_bad/babbler_vlc_func_ss.sdc: Error: babbler_vlc_func_ss.sdc, 8 couldn't read file "constraints/babbler_vlc.sdc": no such file or directory
+    views-sdc-check-bad: the check failed on the source constraints of mode func, as it must
+
+The other four releases gave the same verdicts. The flat files were read only by this check and by no
+chip-level timing run. A file names each port budget's reference register by its pin, so it reads only
+beside the netlist of its own release.
