@@ -39,17 +39,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The cases of the protocol check are pictures of ``boundary``, all 2 x 2 at an
  MTU of 512, with no idle quantizer cycles and notices and re-requests taken
-@@ -357,9 +383,10 @@
+@@ -357,10 +383,10 @@
  during a load writes the same values as the load in progress, so whether that
- load ends with a copy cannot be seen. A load that meets a register port reset
- held across the picture start must end without a copy, and there the snapshot
--differs from the shadow copy. The reset values of the core's shadow copy are
--never used for coding, because every picture start after a core reset loads
--the snapshot, and a picture of 120 x 68 macroblocks is too long for the bench.
-+differs from the shadow copy. The released runs never code with the reset
-+values of the core's shadow copy, because every picture start after a core
-+reset loads the snapshot there. The ``mtu_`` runs do, with pictures of 120 x
-+68 macroblocks whose records carry no blocks.
+ load ends with a copy cannot be seen. A load that a picture start asks for
+ while the register port is held in reset must end without a copy, and there
+-the snapshot differs from the shadow copy. The reset values of the core's
+-shadow copy are never used for coding, because every picture start after a
+-core reset loads the snapshot, and a picture of 120 x 68 macroblocks is too
+-long for the bench.
++the snapshot differs from the shadow copy. The released runs never code with
++the reset values of the core's shadow copy, because every picture start after
++a core reset loads the snapshot there. The ``mtu_`` runs do, with pictures of
++120 x 68 macroblocks whose records carry no blocks.
  An event and a write-one-to-clear of the same ``STATUS`` bit meet in one
  cycle only for ``format_err``, in the sweep, and the sign-off's runs see
  that cycle through the reads alone. The bytes that ``tkeep`` leaves out,
