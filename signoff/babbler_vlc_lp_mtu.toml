@@ -8,11 +8,12 @@ synth = "build/babbler_vlc_lp_mtu_synth/synth.v"
 def = "build/babbler_vlc_lp_mtu/final.def"
 gds = "build/babbler_vlc_lp_mtu/babbler_vlc.gds"
 
-# the change's masks are M1 to M5 with the vias V1 to V4; the layers above stay as release 1.3 drew them
+# The change's masks are M1 to M6 with the vias V1 to V5, since the router routes one tapped reset net
+# again in whole up to M6; the layers above stay as release 1.3 drew them.
 [frozen]
 start = "build/babbler_vlc_lp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "Pad"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8", "Pad"]
 
 # no cell changes; the nets that the plan routes again or gives a branch, and release 1.3's slack
 # less 2 ps of setup and 1 ps of hold for extraction near the new wires
