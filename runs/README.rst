@@ -290,6 +290,63 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,075
      - 98,509
+   * - release 1.0.1 with the register-port reset mend, its pins from the views' pin table, clean
+       clone (``make signoff``, stages built at a5d2c59 taken as built)
+     - 2026-12-23
+     - c3180f4
+     - GDS, views, sign-off
+     - +42.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,800
+     - 95,258
+   * - release 1.1, ECO ``nonref`` on that layout, the same run
+     - 2026-12-23
+     - c3180f4
+     - GDS, views, sign-off
+     - +42.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,803
+     - 95,294
+   * - release 1.2, the speed grade with the mend, the same run
+     - 2026-12-23
+     - c3180f4
+     - GDS, views, sign-off
+     - +33.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 13,824
+     - 95,822
+   * - release 1.3, the power derivative with the mend and the limits repaired with the scan enable
+       free, the same run
+     - 2026-12-23
+     - c3180f4
+     - GDS, views, sign-off
+     - +45.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 14,089
+     - 98,177
+   * - release 1.4, the metal-only ECO on that layout, the same run; its route is incremental
+     - 2026-12-23
+     - c3180f4
+     - ECO, GDS, views, sign-off
+     - +45.6
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 14,089
+     - 98,177
 
 Records
 -------

@@ -295,3 +295,39 @@ and Pad. Every goal set before the run was met: cells added, removed, resized an
 its five checks: scan, clocks, cells and reset from X, the spares with the list of the 13 taken, the
 masks, the patched bench's reset runs on the final netlist, and the proof of the final netlist against
 the patched RTL. The release run of sign-off is in run record *Releases*, section Release 1.4.
+
+On the new release 1.3
+----------------------
+
+When every release was laid out again with the register-port reset mend (run record *Releases*,
+section Layouts with the register-port reset mend), the plan and the ECO ran unchanged on the new
+release 1.3, whose netlist and placement differ. The plan found the same eight flip-flops and took 14
+spares: bits 3, 6, 7 and 8 of ``u_regs.mtu`` from ``spare_u_regs_g0`` (at most 3.8 um from each
+register) and those of ``u_cdc.mtu`` from ``spare_u_cdc_g0`` (at most 17.6 um), an AO22 for bit 3 of each
+copy and a gate with an inverter for the others. It routes 26 nets again and gives 5 reset nets a branch,
+so the goal became at most 31, and the slack goals were set from release 1.3's new sign-off figures
+(+65.7 ps setup, +4.0 ps hold) less 2 ps and 1 ps, all before the sign-off run.
+
+One of the tapped nets, ``net3184`` (the core reset of ``u_cdc.mtu[6]``), has wire up to M6, and the
+router routed it again in whole, on M1 to M6. The mask comparison (``make mtu-masks``) then found M5,
+V5 and M6 changed beside M2 to M4 and V1 to V4, by 0.0445, 0.0031 and 0.0736 um2, no base layer
+changed. A trial plan that refused every reset net with wire on M6 or above had to reach reset nets 30.7
+to 90.6 um from the shadow copy's spares, through groups of the NAL writer and lane 5, and the flow's
+worst ``func`` setup at SS fell from +45.6 to +30.6 ps. That trial was not kept: the change costs two
+masks more (M1 to M6 and V1 to V5 allowed, M7 to M9 and V6 to V8 frozen) and keeps release 1.3's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - on the earlier release 1.3
+     - on the new release 1.3
+   * - spares taken
+     - 13, from ``u_regs``, ``u_packer`` and ``g_lane_5``
+     - 14, from ``u_regs`` and ``u_cdc``
+   * - nets routed again, given a branch
+     - 26, 6
+     - 26, 5
+   * - masks changed
+     - M2 to M4, V1 to V4
+     - M2 to M6, V1 to V5

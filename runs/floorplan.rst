@@ -313,3 +313,19 @@ groups or more for a small unit whose registers are spread, and at least two bes
 that software configures. ``make mtu-check-spares-bad`` runs the check on a copy of release 1.3's final
 DEF with one spare input moved off its tie net and passes only if the check fails on that spare when the
 list does not name it (``eco/lp_mtu/checks.rst``).
+
+On the layouts of ``make signoff`` at c3180f4 the derivative carries 890 spares in 89 groups, since
+the share follows its cell count, and release 1.4's plan takes 14: seven from ``spare_u_regs_g0`` and
+seven from ``spare_u_cdc_g0``, every logic cell of each group but its buffer. ``u_cdc``'s group now lies
+within reach of the shadow copy's flip-flops, so no other unit's group was needed. ``make
+mtu-check-spares`` (in ``make mtu-checks`` on a layout equal to that run's):
+
+.. code-block:: text
+
+     unit            ao22x1  bufx2  dffhqnx1  invx2  nand2x1  nor2x1   total
+     u_cdc              1/1    0/2       0/4    2/2      2/2     2/2    7/13
+     u_regs             1/0    0/1       0/2    2/0      2/0     2/0     7/3
+     total             2/87   0/89     0/178  4/174    4/174   4/174  14/876
+   SPARES PASS  890 spares in 89 groups, every one of 16 units holds a group; 14 used as listed, 876 left as placed
+
+The register port's group is again used up but for its buffer and flops, as in the earlier layout.
