@@ -82,11 +82,11 @@ The setup arcs of ``rst_n`` and ``sys_rst_n`` carry the block's bound of
 1021 ps from each pin to its synchronizer, clock latency not counted, in
 place of ordinary register checks. Against ``sys_clk`` the bound lies
 within the 5,000 ps period of mode ``func``, so ``sys_rst_n`` has a setup
-arc of about 4 ns there and must reach the pin within about 900 ps of a
+arc of about 4 ns there and must reach the pin within about 950 ps of a
 ``sys_clk`` edge. A chip that declares ``clk`` and ``sys_clk``
 asynchronous does not time the arc of ``sys_rst_n`` to ``clk`` and must
 bound that path itself. At a 40 ps transition on the data pins, the setup
-arcs of nine ``scan_in`` pins are optimistic by up to 3.8 ps, which the
+arcs of twelve ``scan_in`` pins are optimistic by up to 3.5 ps, which the
 chip must cover with its own margin.
 
 Pins and edges
@@ -156,13 +156,13 @@ sinks, without derates and without a driving cell:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 212.9 to 286.0
-     - 168.3 to 221.1
-     - 143.6 to 185.8
+     - 209.3 to 271.2
+     - 165.7 to 209.3
+     - 141.2 to 174.8
    * - ``sys_clk``
-     - 55.0 to 67.2
-     - 41.0 to 50.2
-     - 33.3 to 40.8
+     - 58.8 to 70.3
+     - 43.1 to 53.2
+     - 34.7 to 44.2
 
 The least ``clk`` figure at each corner is an SRAM clock pin, whose load
 comes from the SRAM's typical view, so it is an estimate. With the block's
@@ -178,33 +178,34 @@ times at the registers alone:
      - most (ps)
      - mean (ps)
    * - ``clk``, SS (16,178 registers)
-     - 256.2
-     - 312.4
-     - 275.8
+     - 257.9
+     - 297.1
+     - 268.3
    * - ``clk``, FF
-     - 167.0
-     - 200.5
-     - 180.5
+     - 166.0
+     - 189.0
+     - 175.3
    * - ``sys_clk``, SS (292 registers)
-     - 81.2
-     - 88.3
-     - 84.1
+     - 90.5
+     - 96.7
+     - 93.6
    * - ``sys_clk``, FF
-     - 44.8
-     - 50.3
-     - 47.3
+     - 48.1
+     - 55.7
+     - 51.5
 
 Sign-off's own mean arrival at the registers, which the port budgets count
-from, is 263.1 ps at SS, 206.3 ps at TT and 174.7 ps at FF for ``clk``, and
-77.0, 55.4 and 43.8 ps for ``sys_clk`` (final whole sign-off, with the
-driving cell and without derates). The SRAM clock pins come 13 to 29 ps
-before the registers' median (run record *Clock tree*).
+from, is 252.3 ps at SS, 197.2 ps at TT and 166.6 ps at FF for ``clk``, and
+86.6, 61.3 and 48.2 ps for ``sys_clk`` (``make signoff`` at c3180f4, with the
+driving cell and without derates). In the session of the table above the
+SRAM clock pins come 12 to 27 ps before the registers' median at SS, and
+at FF from 16 ps before it to 0.3 ps after it.
 
 The port budgets of the ``q_`` and ``m_axis_`` ports count from the mean
 arrival at the registers (*BABBLER-VLC specification*, section Timing
 budget). A neighbour whose own registers see a different arrival moves
 these budgets by the difference. The registers at those ports lie within
-8.4 ps of the mean at SS (``make check-clocks`` on the final layout).
+5.3 ps of the mean at SS (``make check-clocks`` on the final layout).
 
 Power
 -----
@@ -212,7 +213,8 @@ Power
 The block's supply pins are the 15 VDD and 15 VSS straps on M9. The static
 IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the block and
 the chip together. Sign-off takes the block's own drop with ideal supplies
-at those pins, at the power of the workload test (final whole sign-off):
+at those pins, at the power of the workload test (``make signoff`` at
+c3180f4):
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +226,8 @@ at those pins, at the power of the workload test (final whole sign-off):
      - 1.76%, 11.1 mV
      - 1.24%, 7.8 mV
    * - VSS
-     - 1.62%, 10.2 mV
-     - 1.38%, 8.7 mV
+     - 1.63%, 10.2 mV
+     - 1.37%, 8.7 mV
 
 These are estimates, since the SRAMs' power comes from their typical view
 and the powers stated for them (run record *Power and IR drop*), 163.9 mW
@@ -325,9 +327,10 @@ what the netlist computes. In
 functional mode ``scan_in[15:0]`` and ``scan_out[15:0]`` are timed against
 the mean arrival of ``clk`` with a quarter of its period each way, and
 ``scan_in[16]`` and ``scan_out[16]`` against ``sys_clk``. Without a driving
-cell, the FF model asks for a hold time at ``scan_in[0]`` that the block
-meets only with the flow's ``BUFx4`` in front (run record *Hand-off
-views*), so the chip's scan driver and wire must give that much delay.
+cell the block meets every hold check at FF, by 4.6 ps at the least, at
+``scan_in[14]`` (the views' FF session in ``make signoff`` at c3180f4), so
+the chip's scan driver and wire need add no delay for the FF model's hold
+arcs.
 
 Release 1.1
 -----------
@@ -364,9 +367,9 @@ placement, keep-out, supply straps and clock pins above stand unchanged.
 
 The Liberty models of release 1.1 keep every pin and arc of release 1.0.1,
 and pass the same comparison with the block under the rule above. At the
-comparison's 0 ps transitions the figures moved by at most 0.19 ps
-(``make views-nonref-diff``, which lists each one, in ``make signoff`` on a
-clean clone of 6987fb3):
+comparison's 0 ps transitions the figures moved by at most 0.33 ps
+(``make views-nonref-diff``, which lists each one, in ``make signoff`` at
+c3180f4):
 
 .. list-table::
    :header-rows: 1
@@ -377,19 +380,19 @@ clean clone of 6987fb3):
      - largest moves
    * - SS
      - 1,034
-     - 49
-     - ``scan_out[6]`` +0.19 ps, ``q_redo_valid`` and ``q_ready`` late
-       +0.15 ps, ``scan_in[7]`` hold +0.14 ps and setup -0.12 ps
+     - 169
+     - ``scan_out[6]`` early +0.33 ps and late +0.28 ps, ``scan_in[7]``
+       hold +0.23 ps and setup -0.22 ps, ``m_axis_tvalid`` late +0.13 ps
    * - TT
      - 1,034
-     - 46
-     - ``scan_out[6]`` +0.14 ps, ``q_ready`` and ``q_redo_valid`` late
-       +0.11 ps
+     - 167
+     - ``scan_out[6]`` early +0.20 ps and late +0.19 ps, ``scan_in[7]``
+       hold +0.15 ps and setup -0.14 ps
    * - FF
      - 1,034
-     - 12
-     - ``q_ready`` and ``q_redo_valid`` late +0.11 ps, ``scan_in[7]`` hold
-       +0.07 ps
+     - 158
+     - ``scan_out[6]`` early +0.14 ps and late +0.13 ps, ``scan_in[7]``
+       hold +0.12 ps and setup -0.11 ps
 
 A chip that places release 1.1 takes its models from ``views_nonref/``.
 For test, the new register
@@ -415,9 +418,9 @@ fast-gds``. It is release 1.2, signed off beside releases 1.0.1 and 1.1
 (run record *Releases*, section Release 1.2; its runs in *Speed grade
 babbler_vlc_fast*).
 
-The figures below are from the grade's third run at 5dcef90 (run record
-*Speed grade babbler_vlc_fast*), its views against those of release 1.0.1,
-at the comparison's 0 ps transitions:
+The figures below are from the views of ``make signoff`` at c3180f4, the
+grade's against those of release 1.0.1, at the comparison's 0 ps
+transitions:
 
 .. list-table::
    :header-rows: 1
@@ -428,58 +431,60 @@ at the comparison's 0 ps transitions:
      - 1.0.1, FF
      - grade, FF
    * - ``clk`` insertion in the model
-     - 212.9 to 286.0
-     - 215.0 to 289.6
-     - 143.6 to 185.8
-     - 146.4 to 185.7
+     - 209.3 to 271.2
+     - 214.4 to 277.8
+     - 141.2 to 174.8
+     - 145.1 to 184.2
    * - ``sys_clk`` insertion in the model
-     - 55.0 to 67.2
-     - 54.3 to 62.4
-     - 33.3 to 40.8
-     - 32.7 to 38.2
+     - 58.8 to 70.3
+     - 56.0 to 64.6
+     - 34.7 to 44.2
+     - 34.4 to 39.6
    * - ``q_data`` setup arcs
-     - -57.7 to -16.4
-     - -81.0 to -15.6
-     - -69.9 to -52.4
-     - -81.1 to -53.8
+     - -83.9 to -13.2
+     - -85.5 to 24.1
+     - -81.5 to -48.6
+     - -80.4 to -37.3
    * - ``q_data`` hold arcs
-     - 105.9 to 139.3
-     - 106.5 to 161.2
-     - 105.3 to 121.8
-     - 104.5 to 132.7
+     - 97.7 to 161.7
+     - 83.4 to 172.9
+     - 100.0 to 131.9
+     - 95.8 to 132.2
    * - ``m_axis_tdata`` clock to output, latest
-     - 399.3 to 433.9
-     - 355.0 to 399.8
-     - 235.8 to 250.0
-     - 221.5 to 237.6
+     - 397.7 to 427.0
+     - 367.6 to 393.6
+     - 233.3 to 246.8
+     - 226.6 to 239.3
    * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
-     - 554.8, 544.7, 516.4
-     - 470.6, 487.4, 491.8
-     - 334.4, 330.3, 316.2
-     - 296.1, 303.3, 297.2
+     - 524.7, 587.1, 583.8
+     - 514.6, 537.5, 484.3
+     - 302.6, 344.1, 342.1
+     - 311.8, 321.9, 296.4
    * - ``cfg_rdata`` clock to output (``sys_clk``), latest
-     - 393.4 to 481.8
-     - 513.4 to 546.5
-     - 194.1 to 232.4
-     - 256.1 to 273.2
+     - 441.0 to 487.7
+     - 463.3 to 527.4
+     - 214.2 to 245.9
+     - 241.0 to 268.3
 
-The stream outputs come earlier. The ``q_data`` setup arcs fall, so the
-data may arrive up to 23 ps later at SS, and the hold arcs grow by up to
-22 ps at SS and 11 ps at FF, so the chip must hold ``q_data`` that much
-longer after the ``clk`` edge than for release 1.0.1. The register port's
-read data leaves at most 546.5 ps after the ``sys_clk`` edge at SS, 65 ps
-later than release 1.0.1's latest, well inside its 2.25 ns budget of the
-5 ns ``sys_clk`` period. ``make check-clocks`` on the grade's final layout and its sign-off
-extraction gives 245.8 to 315.9 ps of ``clk`` insertion at SS (skew 70.2
-ps, the port registers within 6.5 ps of the mean), against 244.6 to 312.4
-ps (67.8 ps) for release 1.0.1.
+The stream outputs come earlier, except ``m_axis_tvalid`` at FF, which
+leaves 9.2 ps later. The ``q_data`` setup arcs rise at their worst by 37 ps
+at SS and 11 ps at FF, so the data must arrive that much earlier than for
+release 1.0.1, and the hold arcs grow by up to 11 ps at SS and 0.3 ps at
+FF, so the chip must hold ``q_data`` that much longer after the ``clk``
+edge than for release 1.0.1. The register port's read data leaves at most
+527.4 ps after the ``sys_clk`` edge at SS, 40 ps later than release
+1.0.1's latest, well inside its 2.25 ns budget of the 5 ns ``sys_clk``
+period. ``make check-clocks`` on the grade's final layout and its sign-off
+extraction gives 246.3 to 303.9 ps of ``clk`` insertion at SS (skew 57.5
+ps, the port registers within 13.1 ps of the mean), against 240.7 to 297.1
+ps (56.4 ps) for release 1.0.1.
 
-On the workload at 907.7 ps the grade takes 184.8 mW at SS, against 163.9
+On the workload at 907.7 ps the grade takes 184.5 mW at SS, against 163.9
 mW for release 1.0.1 at 1021 ps, with the same estimate of the SRAMs'
-power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.83%
+power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.82%
 on VSS (11.5 mV), worst at the header memory in the west of the middle band
-as before, which leaves the chip's grid 1.02% and 1.17% of the 3% per
-rail (whole sign-off of the grade's layout at 5dcef90).
+as before, which leaves the chip's grid 1.02% and 1.18% of the 3% per
+rail (``make signoff`` at c3180f4).
 
 Power derivative
 ----------------
@@ -491,15 +496,16 @@ pin table that ``make lp-views`` writes must equal ``views/babbler_vlc.lef`` and
 ``views/babbler_vlc_pins.rst`` byte for byte, so the pins, keep-out and supply straps above stand.
 The port budgets and clocks are release 1.0.1's. Its Liberty models and chain table are in
 ``views_lp/`` and its GDS is ``build/babbler_vlc_lp/babbler_vlc.gds`` from ``make lp-gds``. It
-carries 900 spare cells for metal-only changes (run record *Floorplan at six lanes*, section Spare
-cells of the power derivative), and every scan input's first buffer lies at its pin. It is release
+carries 890 spare cells in 89 groups for metal-only changes (their kinds and placement in run record
+*Floorplan at six lanes*, section Spare cells of the power derivative), and every scan input's first
+buffer lies at its pin. It is release
 1.3, signed off beside releases 1.0.1, 1.1 and 1.2 (run record *Releases*, section Release 1.3).
 
 The SRAMs see the clock only on cycles with their ``ce`` asserted, in ``func`` and ``capture``. In
 ``shift`` the gates are open, as the lane gates are, since their test enable is ``scan_en``.
 
-The figures below are from the derivative's second layout at 594ee88 (run record *Power derivative
-babbler_vlc_lp*), its views against those of release 1.0.1, at the comparison's 0 ps transitions:
+The figures below are from the views of ``make signoff`` at c3180f4, the derivative's against those of
+release 1.0.1, at the comparison's 0 ps transitions:
 
 .. list-table::
    :header-rows: 1
@@ -510,52 +516,52 @@ babbler_vlc_lp*), its views against those of release 1.0.1, at the comparison's 
      - 1.0.1, FF
      - derivative, FF
    * - ``clk`` insertion in the model
-     - 212.9 to 286.0
-     - 216.0 to 286.8
-     - 143.6 to 185.8
-     - 144.5 to 192.8
+     - 209.3 to 271.2
+     - 212.7 to 262.5
+     - 141.2 to 174.8
+     - 143.1 to 186.4
    * - ``sys_clk`` insertion in the model
-     - 55.0 to 67.2
-     - 55.6 to 65.2
-     - 33.3 to 40.8
-     - 33.4 to 40.1
+     - 58.8 to 70.3
+     - 53.9 to 63.9
+     - 34.7 to 44.2
+     - 31.8 to 39.7
    * - ``q_data`` setup arcs
-     - -57.7 to -16.4
-     - -99.3 to -29.4
-     - -69.9 to -52.4
-     - -86.9 to -54.3
+     - -83.9 to -13.2
+     - -113.9 to -45.6
+     - -81.5 to -48.6
+     - -94.0 to -66.6
    * - ``q_data`` hold arcs
-     - 105.9 to 139.3
-     - 113.1 to 175.9
-     - 105.3 to 121.8
-     - 106.5 to 136.7
+     - 97.7 to 161.7
+     - 130.3 to 208.4
+     - 100.0 to 131.9
+     - 118.4 to 144.6
    * - ``m_axis_tdata`` clock to output, latest
-     - 399.3 to 433.9
-     - 394.8 to 419.3
-     - 235.8 to 250.0
-     - 231.4 to 242.7
+     - 397.7 to 427.0
+     - 400.8 to 429.6
+     - 233.3 to 246.8
+     - 236.2 to 250.2
    * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
-     - 554.8, 544.7, 516.4
-     - 512.6, 536.6, 534.8
-     - 334.4, 330.3, 316.2
-     - 303.5, 314.6, 312.6
+     - 524.7, 587.1, 583.8
+     - 578.9, 595.1, 581.4
+     - 302.6, 344.1, 342.1
+     - 336.6, 351.3, 339.5
    * - ``cfg_rdata`` clock to output (``sys_clk``), latest
-     - 393.4 to 481.8
-     - 372.2 to 476.8
-     - 194.1 to 232.4
-     - 186.5 to 242.6
+     - 441.0 to 487.7
+     - 387.3 to 409.4
+     - 214.2 to 245.9
+     - 197.9 to 204.3
 
-The ``q_data`` hold arcs grow by up to 37 ps at SS and 15 ps at FF, so the chip must hold ``q_data``
+The ``q_data`` hold arcs grow by up to 47 ps at SS and 13 ps at FF, so the chip must hold ``q_data``
 that much longer after the ``clk`` edge than for release 1.0.1. The other arcs stay within the
-release's budgets. ``make lp-check-own`` on the derivative's final layout gives 251.5 to 313.3 ps of
-``clk`` insertion at SS (skew 61.9 ps, the port registers within 8.0 ps of the mean) against 244.6 to
-312.4 ps (67.8 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
+release's budgets. ``make lp-check-own`` on the derivative's final layout gives 248.0 to 287.5 ps of
+``clk`` insertion at SS (skew 39.5 ps, the port registers within 8.4 ps of the mean) against 240.7 to
+297.1 ps (56.4 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
 
-On the workload at 1021 ps the derivative takes 111.1 mW at SS (its release run at e25533e on the
-layout of the second run), against 163.9 mW for release 1.0.1 with the same estimate of the SRAMs'
-power; 85.0 mW of it are the powers that the limits state for the SRAMs whatever their activity. Its
-own static drop is 1.35% on VDD (8.5 mV) and 1.04% on VSS (6.55 mV), worst at the east clock tap,
-which leaves the chip's grid 1.65% and 1.96% of the 3% per rail.
+On the workload at 1021 ps the derivative takes 111.2 mW at SS, against 163.9 mW for release 1.0.1
+with the same estimate of the SRAMs' power; 85.0 mW of it are the powers that the limits state for the
+SRAMs whatever their activity. Its own static drop is 0.83% on VDD (5.24 mV) and 0.77% on VSS (4.85
+mV), worst at the header memory in the west of the middle band, which leaves the chip's grid 2.17% and
+2.23% of the 3% per rail (``make signoff`` at c3180f4).
 
 Release 1.4
 -----------
@@ -563,18 +569,22 @@ Release 1.4
 Release 1.4, ``babbler_vlc_lp_mtu``, is the power derivative of release 1.3 with ``MTU`` resetting to
 1,200 bytes (0x4B0) in the register and in the core's shadow copy, so that slices cut before software
 first writes ``MTU`` fit a 1,200-byte packet. It was made in metal only on release 1.3's routed layout:
-every cell, filler and tap stands where release 1.3 placed it, and eight spare-cell gates (thirteen
-spare cells) now sit in front of the D pins of bits 3, 6, 7 and 8 of both copies (run record *Release
-1.4 babbler_vlc_lp_mtu*). The outline, pins, keep-out, supply straps, clock tree and port budgets are
-release 1.3's, and ``make mtu-views`` fails unless the abstract and pin table equal
-``views/babbler_vlc.lef`` and ``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in
-``views_lp_mtu/`` and its GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``.
+every cell, filler and tap stands where release 1.3 placed it, and eight spare-cell gates (fourteen
+spare cells: seven from the spare group of ``u_regs`` and seven from a group of ``u_cdc``'s own) now
+sit in front of the D pins of bits 3, 6, 7 and 8 of both copies (the ECO's plan in ``make signoff`` at
+c3180f4). The outline, pins, keep-out, supply straps, clock tree and port budgets are release 1.3's,
+and ``make mtu-views`` fails unless the abstract and pin table equal ``views/babbler_vlc.lef`` and
+``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in ``views_lp_mtu/`` and its
+GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``. It is not signed off:
+every limit is met, with +47.2 ps of setup at SS, but not the setup goal of at least +63.6 ps that its
+plan set (``make signoff`` at c3180f4; run record *Releases*, section Layouts with the register-port
+reset mend).
 
-The masks of release 1.4 that differ from release 1.3's are M2, M3 and M4 and the vias V1, V2, V3 and V4
-(layers 20, 30 and 40 and 21, 25, 35 and 45 of the kit's layer map). M1, M5 to M9, V5 to V8 and every
-layer below M1 are release 1.3's, so a chip that holds release 1.3's masks orders seven new ones. The
-comparison is made layer by layer on the two GDS files by ``make mtu-masks``, which fails on any change
-below M1.
+The masks of release 1.4 that differ from release 1.3's are M2 to M6 and the vias V1 to V5 (layers
+20, 30, 40, 50 and 60 and 21, 25, 35, 45 and 55 of the kit's layer map). M1, M7 to M9, V6 to V8 and
+every layer below M1 are release 1.3's, so a chip that holds release 1.3's masks orders ten new ones.
+The comparison is made layer by layer on the two GDS files by ``make mtu-masks``, which fails on any
+change below M1.
 
 Software that relies on the reset value must note that only ``rst_n`` gives the core 1,200. After
 ``sys_rst_n`` alone the register reads 1,200 while the core keeps coding with the copy it holds, until
@@ -587,11 +597,11 @@ where sixteen streams of such content are coded.
 
 For test, the four changed bits of each copy capture the reset values of 1,200 in any pattern that
 asserts a reset pin in ``test_mode``, so capture patterns made for release 1.3 must be made again. The
-chains, their order and their lengths are release 1.3's. The 13 spare cells taken are off the chains.
+chains, their order and their lengths are release 1.3's. The 14 spare cells taken are off the chains.
 
-The Liberty models differ from release 1.3's on the register port, ``sys_rst_n`` and two scan outputs
-(``flow/views/model_diff.py`` on ``views_lp`` and ``views_lp_mtu``). At SS the ``cfg_wdata`` setup arcs
-grow by up to 35 ps and the ``cfg_rdata`` and ``cfg_ack`` clock-to-output arcs by up to 28 ps, against
-budgets of 2.25 ns, because of the spare gates on the ``MTU`` flops and the branches on the register
-port's reset net. The ``sys_rst_n`` hold arc to ``clk`` falls by 21 ps, and ``scan_out[3]`` and
-``scan_out[16]`` leave up to 3.1 ps later.
+The Liberty models differ from release 1.3's on the register port, ``sys_rst_n``, ``m_axis_tvalid``
+and ``scan_out[16]`` (``flow/views/model_diff.py`` on ``views_lp`` and ``views_lp_mtu``). At SS the
+``cfg_wdata`` setup arcs grow by up to 29 ps and the ``cfg_rdata`` and ``cfg_ack`` clock-to-output arcs
+by up to 24 ps, against budgets of 2.25 ns, because of the spare gates on the ``MTU`` flops and the
+branches on the register port's reset net. The ``sys_rst_n`` hold arc to ``clk`` falls by 16 ps,
+``m_axis_tvalid`` leaves up to 4.6 ps later, and ``scan_out[16]`` 0.1 ps earlier.
