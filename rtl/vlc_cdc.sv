@@ -44,6 +44,7 @@ module vlc_cdc (
   logic        load_ask_sync;
   logic        load_owned;
   logic        load_finish;
+  logic        load_copy;
   logic        answer_copy;
   logic        answer_keep;
   logic        answer_copy_sync;
@@ -158,6 +159,8 @@ module vlc_cdc (
     end
   end
 
+  assign load_copy = load_state == LOAD_ASK && answer_copy_sync && load_owned && !cross_rst;
+
   assign load_finish = (load_state == LOAD_ASK && answered && load_owned && !cross_rst)
                        || (cross_rst && load_req && !load_done);
 
@@ -170,7 +173,7 @@ module vlc_cdc (
       height_mbs <= 9'd68;
     end else begin
       load_done <= load_finish;
-      if (load_finish && answer_copy_sync && !cross_rst) begin
+      if (load_copy) begin
         mtu <= snap_mtu;
         width_mbs <= snap_width;
         height_mbs <= snap_height;
