@@ -55,7 +55,10 @@ proc scan_neighbour {x y clock} {
         lassign [$inst getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {[llength $best] && $distance >= [lindex $best 0]} continue
-        if {[clock_root [[$inst findITerm CLK] getNet]] ne $clock} continue
+        # the patch's own flop, placed at this point, has no clock net yet
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        if {[clock_root $clock_net] ne $clock} continue
         set next [scan_successor $inst]
         if {$next eq ""} continue
         set best [list $distance $inst $next]
