@@ -35,15 +35,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 32
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0636
+min = 0.0903
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0030
+min = 0.0052
 
 # hand-off views of release 1.4; the abstract must equal release 1.0.1's
 [[rebuilt]]
