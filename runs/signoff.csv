@@ -43,7 +43,7 @@ babbler_vlc_lp,power_mw,111.164
 babbler_vlc_lp,setup_slack_ns,0.092305
 babbler_vlc_lp,synth_cells,82476
 babbler_vlc_lp,timed_endpoints,110670
-babbler_vlc_lp,wire_length_um,910463
+babbler_vlc_lp,wire_length_um,888230
 babbler_vlc_lp_mtu,bench_mb_window_cycles,29989
 babbler_vlc_lp_mtu,cell_area_um2,14089.1
 babbler_vlc_lp_mtu,core_area_um2,67371.3
