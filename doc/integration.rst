@@ -86,7 +86,7 @@ arc of about 4 ns there and must reach the pin within about 950 ps of a
 ``sys_clk`` edge. A chip that declares ``clk`` and ``sys_clk``
 asynchronous does not time the arc of ``sys_rst_n`` to ``clk`` and must
 bound that path itself. At a 40 ps transition on the data pins, the setup
-arcs of twelve ``scan_in`` pins are optimistic by up to 3.5 ps, which the
+arcs of twelve ``scan_in`` pins are optimistic by up to 3.8 ps, which the
 chip must cover with its own margin.
 
 Pins and edges
@@ -156,13 +156,13 @@ sinks, without derates and without a driving cell:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 209.3 to 271.2
-     - 165.7 to 209.3
-     - 141.2 to 174.8
+     - 204.4 to 264.1
+     - 162.1 to 206.2
+     - 138.2 to 173.9
    * - ``sys_clk``
-     - 58.8 to 70.3
-     - 43.1 to 53.2
-     - 34.7 to 44.2
+     - 55.2 to 64.8
+     - 40.6 to 48.6
+     - 32.6 to 39.9
 
 The least ``clk`` figure at each corner is an SRAM clock pin, whose load
 comes from the SRAM's typical view, so it is an estimate. With the block's
@@ -178,34 +178,34 @@ times at the registers alone:
      - most (ps)
      - mean (ps)
    * - ``clk``, SS (16,178 registers)
-     - 257.9
-     - 297.1
-     - 268.3
+     - 253.8
+     - 289.4
+     - 267.8
    * - ``clk``, FF
-     - 166.0
-     - 189.0
-     - 175.3
+     - 166.5
+     - 188.1
+     - 174.9
    * - ``sys_clk``, SS (292 registers)
-     - 90.5
-     - 96.7
-     - 93.6
+     - 79.7
+     - 84.1
+     - 81.6
    * - ``sys_clk``, FF
-     - 48.1
-     - 55.7
-     - 51.5
+     - 43.5
+     - 48.7
+     - 45.7
 
 Sign-off's own mean arrival at the registers, which the port budgets count
-from, is 252.3 ps at SS, 197.2 ps at TT and 166.6 ps at FF for ``clk``, and
-86.6, 61.3 and 48.2 ps for ``sys_clk`` (``make signoff`` at c3180f4, with the
+from, is 251.6 ps at SS, 196.6 ps at TT and 166.0 ps at FF for ``clk``, and
+75.2, 54.0 and 42.6 ps for ``sys_clk`` (``make signoff`` at 3f8e040, with the
 driving cell and without derates). In the session of the table above the
-SRAM clock pins come 12 to 27 ps before the registers' median at SS, and
-at FF from 16 ps before it to 0.3 ps after it.
+SRAM clock pins come 13 to 31 ps before the registers' median at SS, and
+at FF from 19 ps before it to 1.2 ps after it.
 
 The port budgets of the ``q_`` and ``m_axis_`` ports count from the mean
 arrival at the registers (*BABBLER-VLC specification*, section Timing
 budget). A neighbour whose own registers see a different arrival moves
 these budgets by the difference. The registers at those ports lie within
-5.3 ps of the mean at SS (``make check-clocks`` on the final layout).
+8.9 ps of the mean at SS (``make check-clocks`` on the final layout).
 
 Power
 -----
@@ -214,7 +214,7 @@ The block's supply pins are the 15 VDD and 15 VSS straps on M9. The static
 IR-drop limit of 3% per rail at SS (18.9 mV of 0.63 V) is for the block and
 the chip together. Sign-off takes the block's own drop with ideal supplies
 at those pins, at the power of the workload test (``make signoff`` at
-c3180f4):
+3f8e040):
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,8 @@ what the netlist computes. In
 functional mode ``scan_in[15:0]`` and ``scan_out[15:0]`` are timed against
 the mean arrival of ``clk`` with a quarter of its period each way, and
 ``scan_in[16]`` and ``scan_out[16]`` against ``sys_clk``. Without a driving
-cell the block meets every hold check at FF, by 4.6 ps at the least, at
-``scan_in[14]`` (the views' FF session in ``make signoff`` at c3180f4), so
+cell the block meets every hold check at FF, by 2.2 ps at the least, at
+``scan_in[7]`` (the views' FF session in ``make signoff`` at 3f8e040), so
 the chip's scan driver and wire need add no delay for the FF model's hold
 arcs.
 
@@ -367,9 +367,9 @@ placement, keep-out, supply straps and clock pins above stand unchanged.
 
 The Liberty models of release 1.1 keep every pin and arc of release 1.0.1,
 and pass the same comparison with the block under the rule above. At the
-comparison's 0 ps transitions the figures moved by at most 0.33 ps
+comparison's 0 ps transitions the figures moved by at most 2.10 ps
 (``make views-nonref-diff``, which lists each one, in ``make signoff`` at
-c3180f4):
+3f8e040):
 
 .. list-table::
    :header-rows: 1
@@ -380,24 +380,24 @@ c3180f4):
      - largest moves
    * - SS
      - 1,034
-     - 169
-     - ``scan_out[6]`` early +0.33 ps and late +0.28 ps, ``scan_in[7]``
-       hold +0.23 ps and setup -0.22 ps, ``m_axis_tvalid`` late +0.13 ps
+     - 180
+     - ``scan_out[3]`` early +2.10 ps and late +1.83 ps, ``scan_out[6]``
+       early +0.85 ps and late +0.82 ps, ``m_axis_tdata[49]`` early +0.81 ps
    * - TT
      - 1,034
-     - 167
-     - ``scan_out[6]`` early +0.20 ps and late +0.19 ps, ``scan_in[7]``
-       hold +0.15 ps and setup -0.14 ps
+     - 177
+     - ``scan_out[3]`` early +1.28 ps and late +1.23 ps, ``scan_out[6]``
+       late +0.58 ps, ``scan_in[4]`` hold +0.57 ps
    * - FF
      - 1,034
-     - 158
-     - ``scan_out[6]`` early +0.14 ps and late +0.13 ps, ``scan_in[7]``
-       hold +0.12 ps and setup -0.11 ps
+     - 171
+     - ``scan_out[3]`` late +0.94 ps and early +0.91 ps, ``scan_in[4]``
+       hold +0.44 ps, ``scan_out[6]`` early +0.44 ps
 
 A chip that places release 1.1 takes its models from ``views_nonref/``.
 For test, the new register
-``u_header.info_non_ref`` is on chain 8, which now holds 1,012 flops and is
-still inverting, so the chains hold 16,471 flops. The pattern generator
+``u_header.info_non_ref`` is on chain 7, which now holds 1,013 flops and is
+still upright, so the chains hold 16,471 flops. The pattern generator
 must take the chain order of ``views_nonref/babbler_vlc_chains.rst`` for
 release 1.1.
 
@@ -418,7 +418,7 @@ fast-gds``. It is release 1.2, signed off beside releases 1.0.1 and 1.1
 (run record *Releases*, section Release 1.2; its runs in *Speed grade
 babbler_vlc_fast*).
 
-The figures below are from the views of ``make signoff`` at c3180f4, the
+The figures below are from the views of ``make signoff`` at 3f8e040, the
 grade's against those of release 1.0.1, at the comparison's 0 ps
 transitions:
 
@@ -431,60 +431,61 @@ transitions:
      - 1.0.1, FF
      - grade, FF
    * - ``clk`` insertion in the model
-     - 209.3 to 271.2
-     - 214.4 to 277.8
-     - 141.2 to 174.8
-     - 145.1 to 184.2
+     - 204.4 to 264.1
+     - 217.9 to 278.2
+     - 138.2 to 173.9
+     - 148.3 to 182.5
    * - ``sys_clk`` insertion in the model
-     - 58.8 to 70.3
-     - 56.0 to 64.6
-     - 34.7 to 44.2
-     - 34.4 to 39.6
+     - 55.2 to 64.8
+     - 55.0 to 65.1
+     - 32.6 to 39.9
+     - 32.8 to 40.3
    * - ``q_data`` setup arcs
-     - -83.9 to -13.2
-     - -85.5 to 24.1
-     - -81.5 to -48.6
-     - -80.4 to -37.3
+     - -61.7 to -12.3
+     - -102.7 to -15.0
+     - -72.2 to -45.4
+     - -93.2 to -57.5
    * - ``q_data`` hold arcs
-     - 97.7 to 161.7
-     - 83.4 to 172.9
-     - 100.0 to 131.9
-     - 95.8 to 132.2
+     - 106.7 to 159.9
+     - 111.0 to 186.1
+     - 99.3 to 125.3
+     - 114.4 to 143.4
    * - ``m_axis_tdata`` clock to output, latest
-     - 397.7 to 427.0
-     - 367.6 to 393.6
-     - 233.3 to 246.8
-     - 226.6 to 239.3
+     - 396.2 to 429.2
+     - 374.4 to 399.9
+     - 231.4 to 245.2
+     - 232.3 to 245.0
    * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
-     - 524.7, 587.1, 583.8
-     - 514.6, 537.5, 484.3
-     - 302.6, 344.1, 342.1
-     - 311.8, 321.9, 296.4
+     - 513.7, 521.7, 509.3
+     - 522.2, 497.6, 491.5
+     - 309.1, 310.5, 299.2
+     - 322.0, 309.2, 300.7
    * - ``cfg_rdata`` clock to output (``sys_clk``), latest
-     - 441.0 to 487.7
-     - 463.3 to 527.4
-     - 214.2 to 245.9
-     - 241.0 to 268.3
+     - 385.6 to 512.8
+     - 495.6 to 509.9
+     - 200.2 to 272.6
+     - 242.0 to 255.1
 
-The stream outputs come earlier, except ``m_axis_tvalid`` at FF, which
-leaves 9.2 ps later. The ``q_data`` setup arcs rise at their worst by 37 ps
-at SS and 11 ps at FF, so the data must arrive that much earlier than for
-release 1.0.1, and the hold arcs grow by up to 11 ps at SS and 0.3 ps at
-FF, so the chip must hold ``q_data`` that much longer after the ``clk``
-edge than for release 1.0.1. The register port's read data leaves at most
-527.4 ps after the ``sys_clk`` edge at SS, 40 ps later than release
-1.0.1's latest, well inside its 2.25 ns budget of the 5 ns ``sys_clk``
-period. ``make check-clocks`` on the grade's final layout and its sign-off
-extraction gives 246.3 to 303.9 ps of ``clk`` insertion at SS (skew 57.5
-ps, the port registers within 13.1 ps of the mean), against 240.7 to 297.1
-ps (56.4 ps) for release 1.0.1.
+At their latest the outputs leave earlier than in release 1.0.1, except
+``m_axis_tvalid``, which leaves 8.4 ps later at SS and 12.9 ps later at FF,
+and ``q_redo_valid``, which leaves 1.5 ps later at FF. The worst ``q_data``
+setup arc falls by 2.7 ps at SS and 12 ps at FF, so data that meets
+release 1.0.1's arcs meets the grade's. The largest hold arc grows by
+26 ps at SS and 18 ps at FF, so the chip must hold ``q_data`` that much
+longer after the ``clk`` edge than for release 1.0.1. The register port's
+read data leaves at most 509.9 ps after the ``sys_clk`` edge at SS, 2.9 ps
+earlier than release 1.0.1's latest, well inside its 2.25 ns budget of the
+5 ns ``sys_clk`` period. ``make check-clocks`` on the grade's final layout
+and its sign-off extraction gives 249.4 to 304.0 ps of ``clk`` insertion at
+SS (skew 54.6 ps, the port registers within 11.1 ps of the mean), against
+235.6 to 289.4 ps (53.8 ps) for release 1.0.1.
 
 On the workload at 907.7 ps the grade takes 184.5 mW at SS, against 163.9
 mW for release 1.0.1 at 1021 ps, with the same estimate of the SRAMs'
-power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.82%
+power. The block's own static IR drop is 1.98% on VDD (12.5 mV) and 1.83%
 on VSS (11.5 mV), worst at the header memory in the west of the middle band
-as before, which leaves the chip's grid 1.02% and 1.18% of the 3% per
-rail (``make signoff`` at c3180f4).
+as before, which leaves the chip's grid 1.02% and 1.17% of the 3% per
+rail (``make signoff`` at 3f8e040).
 
 Power derivative
 ----------------
@@ -496,7 +497,7 @@ pin table that ``make lp-views`` writes must equal ``views/babbler_vlc.lef`` and
 ``views/babbler_vlc_pins.rst`` byte for byte, so the pins, keep-out and supply straps above stand.
 The port budgets and clocks are release 1.0.1's. Its Liberty models and chain table are in
 ``views_lp/`` and its GDS is ``build/babbler_vlc_lp/babbler_vlc.gds`` from ``make lp-gds``. It
-carries 890 spare cells in 89 groups for metal-only changes (their kinds and placement in run record
+carries 900 spare cells in 90 groups for metal-only changes (their kinds and placement in run record
 *Floorplan at six lanes*, section Spare cells of the power derivative), and every scan input's first
 buffer lies at its pin. It is release
 1.3, signed off beside releases 1.0.1, 1.1 and 1.2 (run record *Releases*, section Release 1.3).
@@ -504,7 +505,7 @@ buffer lies at its pin. It is release
 The SRAMs see the clock only on cycles with their ``ce`` asserted, in ``func`` and ``capture``. In
 ``shift`` the gates are open, as the lane gates are, since their test enable is ``scan_en``.
 
-The figures below are from the views of ``make signoff`` at c3180f4, the derivative's against those of
+The figures below are from the views of ``make signoff`` at 3f8e040, the derivative's against those of
 release 1.0.1, at the comparison's 0 ps transitions:
 
 .. list-table::
@@ -516,52 +517,52 @@ release 1.0.1, at the comparison's 0 ps transitions:
      - 1.0.1, FF
      - derivative, FF
    * - ``clk`` insertion in the model
-     - 209.3 to 271.2
-     - 212.7 to 262.5
-     - 141.2 to 174.8
-     - 143.1 to 186.4
+     - 204.4 to 264.1
+     - 215.1 to 266.3
+     - 138.2 to 173.9
+     - 145.0 to 176.2
    * - ``sys_clk`` insertion in the model
-     - 58.8 to 70.3
-     - 53.9 to 63.9
-     - 34.7 to 44.2
-     - 31.8 to 39.7
+     - 55.2 to 64.8
+     - 54.8 to 63.4
+     - 32.6 to 39.9
+     - 32.9 to 38.9
    * - ``q_data`` setup arcs
-     - -83.9 to -13.2
-     - -113.9 to -45.6
-     - -81.5 to -48.6
-     - -94.0 to -66.6
+     - -61.7 to -12.3
+     - -82.7 to -15.6
+     - -72.2 to -45.4
+     - -83.0 to -52.8
    * - ``q_data`` hold arcs
-     - 97.7 to 161.7
-     - 130.3 to 208.4
-     - 100.0 to 131.9
-     - 118.4 to 144.6
+     - 106.7 to 159.9
+     - 106.4 to 159.2
+     - 99.3 to 125.3
+     - 106.0 to 130.0
    * - ``m_axis_tdata`` clock to output, latest
-     - 397.7 to 427.0
-     - 400.8 to 429.6
-     - 233.3 to 246.8
-     - 236.2 to 250.2
+     - 396.2 to 429.2
+     - 392.5 to 421.6
+     - 231.4 to 245.2
+     - 229.3 to 241.7
    * - ``m_axis_tvalid``, ``q_ready``, ``q_redo_valid`` clock to output
-     - 524.7, 587.1, 583.8
-     - 578.9, 595.1, 581.4
-     - 302.6, 344.1, 342.1
-     - 336.6, 351.3, 339.5
+     - 513.7, 521.7, 509.3
+     - 553.8, 537.7, 530.4
+     - 309.1, 310.5, 299.2
+     - 323.2, 322.2, 319.0
    * - ``cfg_rdata`` clock to output (``sys_clk``), latest
-     - 441.0 to 487.7
-     - 387.3 to 409.4
-     - 214.2 to 245.9
-     - 197.9 to 204.3
+     - 385.6 to 512.8
+     - 352.6 to 362.1
+     - 200.2 to 272.6
+     - 176.5 to 182.4
 
-The ``q_data`` hold arcs grow by up to 47 ps at SS and 13 ps at FF, so the chip must hold ``q_data``
-that much longer after the ``clk`` edge than for release 1.0.1. The other arcs stay within the
-release's budgets. ``make lp-check-own`` on the derivative's final layout gives 248.0 to 287.5 ps of
-``clk`` insertion at SS (skew 39.5 ps, the port registers within 8.4 ps of the mean) against 240.7 to
-297.1 ps (56.4 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
+The largest ``q_data`` hold arc grows by 4.7 ps at FF, so the chip must hold ``q_data`` that much
+longer after the ``clk`` edge than for release 1.0.1, and falls by 0.7 ps at SS. The other arcs stay
+within the release's budgets. ``make lp-check-own`` on the derivative's final layout gives 250.8 to
+291.8 ps of ``clk`` insertion at SS (skew 41.0 ps, the port registers within 10.2 ps of the mean)
+against 235.6 to 289.4 ps (53.8 ps) for release 1.0.1, with every SRAM clock pin behind its gate.
 
-On the workload at 1021 ps the derivative takes 111.2 mW at SS, against 163.9 mW for release 1.0.1
+On the workload at 1021 ps the derivative takes 111.1 mW at SS, against 163.9 mW for release 1.0.1
 with the same estimate of the SRAMs' power; 85.0 mW of it are the powers that the limits state for the
-SRAMs whatever their activity. Its own static drop is 0.83% on VDD (5.24 mV) and 0.77% on VSS (4.85
-mV), worst at the header memory in the west of the middle band, which leaves the chip's grid 2.17% and
-2.23% of the 3% per rail (``make signoff`` at c3180f4).
+SRAMs whatever their activity. Its own static drop is 1.49% on VDD (9.36 mV) and 1.20% on VSS (7.58
+mV), worst at a clock-tree buffer in the east of the middle band (x = 247 um), which leaves the chip's
+grid 1.51% and 1.80% of the 3% per rail (``make signoff`` at 3f8e040).
 
 Release 1.4
 -----------
@@ -569,16 +570,18 @@ Release 1.4
 Release 1.4, ``babbler_vlc_lp_mtu``, is the power derivative of release 1.3 with ``MTU`` resetting to
 1,200 bytes (0x4B0) in the register and in the core's shadow copy, so that slices cut before software
 first writes ``MTU`` fit a 1,200-byte packet. It was made in metal only on release 1.3's routed layout:
-every cell, filler and tap stands where release 1.3 placed it, and eight spare-cell gates (fourteen
-spare cells: seven from the spare group of ``u_regs`` and seven from a group of ``u_cdc``'s own) now
-sit in front of the D pins of bits 3, 6, 7 and 8 of both copies (the ECO's plan in ``make signoff`` at
-c3180f4). The outline, pins, keep-out, supply straps, clock tree and port budgets are release 1.3's,
-and ``make mtu-views`` fails unless the abstract and pin table equal ``views/babbler_vlc.lef`` and
-``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in ``views_lp_mtu/`` and its
-GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``. It is not signed off:
-every limit is met, with +47.2 ps of setup at SS, but not the setup goal of at least +63.6 ps that its
-plan set (``make signoff`` at c3180f4; run record *Releases*, section Layouts with the register-port
-reset mend).
+every cell, filler and tap stands where release 1.3 placed it, and eight spare-cell gates, made of
+twelve spare cells, sit in front of the D pins of bits 3, 6, 7 and 8 of both copies. The copy in
+``u_cdc`` takes five spare cells from group ``spare_u_nal_writer_g1`` and one from
+``spare_g_lane_5_g3``, and the register in ``u_regs`` five from ``spare_u_regs_g0`` and one from
+``spare_u_sys_rst_sync_g0``. The ECO routes 26 nets again and gives 6 other nets a branch (the ECO's
+plan in ``make signoff`` at 3f8e040). The outline, pins, keep-out, supply straps, clock tree and port
+budgets are release 1.3's, and ``make mtu-views`` fails unless the abstract and pin table equal
+``views/babbler_vlc.lef`` and ``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in
+``views_lp_mtu/`` and its GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``.
+Release 1.4 is not signed off: it meets every limit, but the router gave one net that the plan does
+not name (``_045707_``) new wires, so 33 nets changed against the goal of at most 32 set before the run
+(``make signoff`` at 3f8e040).
 
 The masks of release 1.4 that differ from release 1.3's are M2 to M6 and the vias V1 to V5 (layers
 20, 30, 40, 50 and 60 and 21, 25, 35, 45 and 55 of the kit's layer map). M1, M7 to M9, V6 to V8 and
@@ -597,11 +600,12 @@ where sixteen streams of such content are coded.
 
 For test, the four changed bits of each copy capture the reset values of 1,200 in any pattern that
 asserts a reset pin in ``test_mode``, so capture patterns made for release 1.3 must be made again. The
-chains, their order and their lengths are release 1.3's. The 14 spare cells taken are off the chains.
+chains, their order and their lengths are release 1.3's. The 12 spare cells taken are off the chains.
 
-The Liberty models differ from release 1.3's on the register port, ``sys_rst_n``, ``m_axis_tvalid``
-and ``scan_out[16]`` (``flow/views/model_diff.py`` on ``views_lp`` and ``views_lp_mtu``). At SS the
-``cfg_wdata`` setup arcs grow by up to 29 ps and the ``cfg_rdata`` and ``cfg_ack`` clock-to-output arcs
-by up to 24 ps, against budgets of 2.25 ns, because of the spare gates on the ``MTU`` flops and the
-branches on the register port's reset net. The ``sys_rst_n`` hold arc to ``clk`` falls by 16 ps,
-``m_axis_tvalid`` leaves up to 4.6 ps later, and ``scan_out[16]`` 0.1 ps earlier.
+The Liberty models differ from release 1.3's by more than 0.3 ps only on the register port,
+``sys_rst_n``, ``m_axis_tvalid`` and ``scan_out[16]`` (``flow/views/model_diff.py`` on ``views_lp`` and
+``views_lp_mtu``). At SS the ``cfg_wdata`` setup arcs grow by up to 56 ps and the ``cfg_rdata`` and
+``cfg_ack`` clock-to-output arcs by up to 34 ps, against budgets of 2.25 ns, because of the spare gates
+on the ``MTU`` flops and the branches on the register port's reset net. The ``sys_rst_n`` hold arc to
+``clk`` falls by 33 ps and its setup arc to ``clk`` grows by 34 ps, and ``m_axis_tvalid`` and
+``scan_out[16]`` leave up to 5.6 ps and 4.1 ps later.

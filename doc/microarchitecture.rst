@@ -440,7 +440,9 @@ macroblock control at a picture start, ``load_done`` back, and ``mtu``,
 is reset by ``cross_rst``, ``sys_rst`` synchronized to ``clk``; while it is
 1, a load that macroblock control asks for, or has under way, ends at once
 with ``load_done`` and no copy, so macroblock control never waits on a
-register port in reset. Core events (slice closed,
+register port in reset. The copy registers load only in the cycle in which
+a load that ``vlc_cdc`` asked for is answered with the snapshot, so their
+enable starts at ``vlc_cdc``'s own registers. Core events (slice closed,
 macroblock committed, re-request, oversize, level error, format error)
 cross to ``sys_clk`` and are counted there; events may come in
 consecutive core cycles and none is lost while both domains are out of

@@ -347,6 +347,62 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,089
      - 98,177
+   * - release 1.0.1 with the shadow copy's own load enable, clone with its build kept (``make
+       signoff`` with ``--release``)
+     - 2026-12-23
+     - 3f8e040
+     - GDS, views, sign-off
+     - +8.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 13,846
+     - 95,365
+   * - release 1.1, ECO ``nonref`` on that layout, the same run
+     - 2026-12-23
+     - 3f8e040
+     - GDS, views, sign-off
+     - +57.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 13,851
+     - 95,405
+   * - release 1.2, the speed grade, the same run
+     - 2026-12-23
+     - 3f8e040
+     - GDS, views, sign-off
+     - +33.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,837
+     - 95,840
+   * - release 1.3, the power derivative, the same run
+     - 2026-12-23
+     - 3f8e040
+     - GDS, views, sign-off
+     - +80.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 14,194
+     - 98,713
+   * - release 1.4, the metal-only ECO on that layout, the same run; its route is incremental
+     - 2026-12-23
+     - 3f8e040
+     - ECO, GDS, views, sign-off
+     - +80.3
+     - 0
+     - +6.7
+     - 
+     - 0
+     - 14,194
+     - 98,713
 
 Records
 -------

@@ -331,3 +331,47 @@ masks more (M1 to M6 and V1 to V5 allowed, M7 to M9 and V6 to V8 frozen) and kee
    * - masks changed
      - M2 to M4, V1 to V4
      - M2 to M6, V1 to V5
+
+On the release 1.3 of the shadow copy's own load enable
+--------------------------------------------------------
+
+When every release was laid out again with ``load_copy`` (run record *Releases*, section Layouts with
+the shadow copy's own load enable), the plan and the ECO ran unchanged on the new release 1.3. The plan
+found the same eight flip-flops and took 12 spares. The register copy's bits 3, 7 and 8 take five cells
+of ``spare_u_regs_g0`` (at most 5.7 um from each register) and bit 6 the AO22 of
+``spare_u_sys_rst_sync_g0`` (16.2 um). The shadow copy's flip-flops now lie about 34 um from
+``u_cdc``'s own group and about 19 um from ``spare_u_nal_writer_g1``, so bits 3, 6 and 8 take five
+cells of that group (at most 24.0 um) and bit 7 the AO22 of ``spare_g_lane_5_g3`` (25.5 um). An AO22
+serves bits 3 and 6 of the register copy and bits 3 and 7 of the shadow copy, a gate with an inverter
+the others. The ECO routes 26 nets again and gives 6 reset nets a branch, so the goal became at most
+32, and the slack goals were set from release 1.3's new sign-off figures (+92.3 ps setup, +6.29 ps hold)
+less 2 ps and 1 ps, all before the sign-off run.
+
+The tapped net ``net3186`` (the core reset of ``u_cdc.mtu[3]`` and ``u_cdc.mtu[8]``) had wire on M1 to
+M6 in release 1.3, and the router routed it again in whole on M1 to M4, so M5, V5 and M6 change once
+more (by 0.7644, 0.0038 and 0.4699 um2 in ``make mtu-masks``), and no base layer changes. The frozen
+layers stay M7 to M9 and V6 to V8. The flow's own timing of the ECO reads +80.3 ps of ``func`` setup at
+SS, as on release 1.3, and sign-off's slack check on the ECO's layout read +92.3 ps, the same worst path
+as release 1.3's (``g_lane[2].u_lane.pending_set`` to ``g_lane[2].u_lane.run_mask[11]``), before the
+whole run. In ``make signoff`` at 3f8e040 sign-off counted 33 changed nets against the goal of at most
+32: the router also gave new wires to ``_045707_``, which the plan does not name, so release 1.4 is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 of ``make signoff`` at c3180f4
+     - release 1.3 of the ``load_copy`` RTL
+   * - spares taken
+     - 14, from ``u_regs`` and ``u_cdc``
+     - 12, from ``u_regs``, ``u_sys_rst_sync``, ``u_nal_writer`` and ``g_lane_5``
+   * - nets routed again, given a branch
+     - 26, 5
+     - 26, 6
+   * - masks changed
+     - M2 to M6, V1 to V5
+     - M2 to M6, V1 to V5
+   * - setup at SS, hold at FF in sign-off
+     - +47.2 ps, +4.0 ps
+     - +92.3 ps, +6.2 ps

@@ -314,7 +314,23 @@ that software configures. ``make mtu-check-spares-bad`` runs the check on a copy
 DEF with one spare input moved off its tie net and passes only if the check fails on that spare when the
 list does not name it (``eco/lp_mtu/checks.rst``).
 
-On the layouts of ``make signoff`` at c3180f4 the derivative carries 890 spares in 89 groups, since
+On the layouts of ``make signoff`` at 3f8e040 the derivative carries 900 spares in 90 groups, and
+release 1.4's plan takes 12. The shadow copy's flip-flops lie about 34 um from ``u_cdc``'s groups and 19
+um from a group of the NAL writer, so the plan took five cells there and an AO22 of lane 5; the register
+copy took five cells of ``spare_u_regs_g0`` and the AO22 of ``u_sys_rst_sync``'s group. ``make
+mtu-check-spares`` in that run:
+
+.. code-block:: text
+
+     g_lane_5           1/6    0/7      0/14   0/14     0/14    0/14    1/69
+     u_cdc              0/1    0/1       0/2    0/2      0/2     0/2    0/10
+     u_nal_writer       1/4    0/5      0/10    2/8      2/8    0/10    5/45
+     u_regs             1/0    0/1       0/2    2/0      1/1     1/1     5/5
+     u_sys_rst_sync     1/0    0/1       0/2    0/2      0/2     0/2     1/9
+     total             4/86   0/90     0/180  4/176    3/177   1/179  12/888
+   SPARES PASS  900 spares in 90 groups, every one of 16 units holds a group; 12 used as listed, 888 left as placed
+
+The layouts of ``make signoff`` at c3180f4, before it, carried 890 spares in 89 groups, since
 the share follows its cell count, and release 1.4's plan takes 14: seven from ``spare_u_regs_g0`` and
 seven from ``spare_u_cdc_g0``, every logic cell of each group but its buffer. ``u_cdc``'s group now lies
 within reach of the shadow copy's flip-flops, so no other unit's group was needed. ``make
