@@ -173,10 +173,55 @@ foreach net [lsort [lmap net $extended { $net getName }]] {
 puts $record "spares taken: [llength $spares]"
 close $record
 
+# The router moves wires of other nets to make way for a new one (on release 1.3 it moved a via of
+# _045707_ off a new via of _057239_), and dont_touch on those nets gave the same route. So each net
+# that the plan does not name lends its shapes to special wiring for the route, which the router keeps
+# clear of and leaves as it is, while its own wire is set aside; afterwards every wire goes back as it
+# was and the special wiring goes.
+set plan_names [lmap net [concat $rerouted $extended] { $net getName }]
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getName] in $plan_names} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] \
+                [expr {[$box yMin] - [$origin yMin]}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+}
+puts "eco mtu: [llength $held] nets held as they are for the route"
+
 global_route -end_incremental -congestion_report_file $dir/final.congestion.rpt
-detailed_route -output_drc $dir/final.drc.rpt -droute_time_limit $route_time_limit
+detailed_route -output_drc $dir/route.drc.rpt -droute_time_limit $route_time_limit
+
+foreach pair $held {
+    lassign $pair net wire
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+}
 check_placement
 set wiring [check_wiring]
+# the rules on the whole layout, with every wire back
+detailed_route -check_only -output_drc $dir/final.drc.rpt
 write_stage final $fill_cells
 extract_layout $dir/final.def $dir/final.spef
 write_cell_changes [set record [open $dir/final.cells w]] $cells_before
@@ -185,4 +230,7 @@ puts "eco mtu: [exec cat $dir/patched.changes]"
 puts "eco mtu: [exec cat $dir/final.cells]"
 if {$wiring} {
     error "eco mtu: $wiring wiring faults"
+}
+if {[file exists $dir/final.drc.rpt] && [file size $dir/final.drc.rpt]} {
+    error "eco mtu: the layout breaks routing rules, see $dir/final.drc.rpt"
 }
