@@ -39,11 +39,11 @@ max = 32
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0903
+min = 0.090305
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0052
+min = 0.005294
 
 # hand-off views of release 1.4; the abstract must equal release 1.0.1's
 [[rebuilt]]

@@ -34,7 +34,7 @@ min = 0.0100
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0067
+min = 0.006774
 
 # hand-off views of the ECO layout; the LEF must equal release 1.0.1's
 [[rebuilt]]
