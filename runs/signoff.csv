@@ -51,14 +51,14 @@ babbler_vlc_lp_mtu,core_aspect,1.6
 babbler_vlc_lp_mtu,die_area_um2,69694.7
 babbler_vlc_lp_mtu,excepted_endpoints,254
 babbler_vlc_lp_mtu,exceptions,11
-babbler_vlc_lp_mtu,hold_slack_ns,0.006172
+babbler_vlc_lp_mtu,hold_slack_ns,0.006101
 babbler_vlc_lp_mtu,max_delays_ns,1.021
 babbler_vlc_lp_mtu,period_ns,1.021
 babbler_vlc_lp_mtu,power_mw,111.164
 babbler_vlc_lp_mtu,setup_slack_ns,0.092305
 babbler_vlc_lp_mtu,synth_cells,82615
 babbler_vlc_lp_mtu,timed_endpoints,110670
-babbler_vlc_lp_mtu,wire_length_um,888519
+babbler_vlc_lp_mtu,wire_length_um,888518
 babbler_vlc_nonref,bench_mb_window_cycles,29989
 babbler_vlc_nonref,cell_area_um2,13803.3
 babbler_vlc_nonref,core_area_um2,67371.3
