@@ -494,7 +494,9 @@ covering run of each row are those taken after the review.
      - The goal on rerouted nets equals the plan's count of 32, so one neighbouring net moved by the
        router fails it.
      - low
-     - none; the goal is meant to fail when the router moves any net that the plan does not name
+     - The ECO's route holds every net that the plan does not name as special wiring, which the router
+       never moves, and gives each its own wire back unchanged after the route; the goal still fails
+       if any other net changes.
      - sign-off ``goals`` (``nets_rerouted``)
    * - M16
      - The integration notes said that without an ``APPLY`` since ``sys_rst_n`` the core keeps its reset

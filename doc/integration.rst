@@ -575,13 +575,12 @@ twelve spare cells, sit in front of the D pins of bits 3, 6, 7 and 8 of both cop
 ``u_cdc`` takes five spare cells from group ``spare_u_nal_writer_g1`` and one from
 ``spare_g_lane_5_g3``, and the register in ``u_regs`` five from ``spare_u_regs_g0`` and one from
 ``spare_u_sys_rst_sync_g0``. The ECO routes 26 nets again and gives 6 other nets a branch (the ECO's
-plan in ``make signoff`` at 3f8e040). The outline, pins, keep-out, supply straps, clock tree and port
+plan in ``make signoff`` at 412a812). The outline, pins, keep-out, supply straps, clock tree and port
 budgets are release 1.3's, and ``make mtu-views`` fails unless the abstract and pin table equal
 ``views/babbler_vlc.lef`` and ``views/babbler_vlc_pins.rst``. Its Liberty models and chain table are in
 ``views_lp_mtu/`` and its GDS is ``build/babbler_vlc_lp_mtu/babbler_vlc.gds`` from ``make mtu-gds``.
-Release 1.4 is not signed off: it meets every limit, but the router gave one net that the plan does
-not name (``_045707_``) new wires, so 33 nets changed against the goal of at most 32 set before the run
-(``make signoff`` at 3f8e040).
+The ECO changes the wires of the 32 nets that its plan names and no other net's, and release 1.4 is
+signed off (``make signoff`` at 412a812).
 
 The masks of release 1.4 that differ from release 1.3's are M2 to M6 and the vias V1 to V5 (layers
 20, 30, 40, 50 and 60 and 21, 25, 35, 45 and 55 of the kit's layer map). M1, M7 to M9, V6 to V8 and
@@ -603,9 +602,10 @@ asserts a reset pin in ``test_mode``, so capture patterns made for release 1.3 m
 chains, their order and their lengths are release 1.3's. The 12 spare cells taken are off the chains.
 
 The Liberty models differ from release 1.3's by more than 0.3 ps only on the register port,
-``sys_rst_n``, ``m_axis_tvalid`` and ``scan_out[16]`` (``flow/views/model_diff.py`` on ``views_lp`` and
-``views_lp_mtu``). At SS the ``cfg_wdata`` setup arcs grow by up to 56 ps and the ``cfg_rdata`` and
-``cfg_ack`` clock-to-output arcs by up to 34 ps, against budgets of 2.25 ns, because of the spare gates
-on the ``MTU`` flops and the branches on the register port's reset net. The ``sys_rst_n`` hold arc to
-``clk`` falls by 33 ps and its setup arc to ``clk`` grows by 34 ps, and ``m_axis_tvalid`` and
-``scan_out[16]`` leave up to 5.6 ps and 4.1 ps later.
+``sys_rst_n``, ``m_axis_tvalid``, ``scan_out[16]`` and, by 0.42 ps at SS, the hold arc of
+``scan_in[16]`` (``flow/views/model_diff.py`` on ``views_lp`` and ``views_lp_mtu`` as committed with
+``make signoff`` at 412a812). At SS the ``cfg_wdata`` setup arcs grow by up to 56 ps and the
+``cfg_rdata`` and ``cfg_ack`` clock-to-output arcs by up to 33 ps, against budgets of 2.25 ns, because
+of the spare gates on the ``MTU`` flops and the branches on the register port's reset net. The
+``sys_rst_n`` hold arc to ``clk`` falls by 32 ps and its setup arc to ``clk`` grows by 34 ps, and
+``m_axis_tvalid`` and ``scan_out[16]`` leave up to 6.0 ps and 5.0 ps later.

@@ -403,6 +403,18 @@ version, and the 54% runs the RTL of their commits.
      - 0
      - 14,194
      - 98,713
+   * - release 1.4 again, its route holding every net outside the plan, on release 1.3's layout of the
+       row above, in ``make signoff`` at 412a812
+     - 2026-12-23
+     - 412a812
+     - ECO, GDS, views, sign-off
+     - +80.3
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 14,194
+     - 98,713
 
 Records
 -------

@@ -354,8 +354,8 @@ layers stay M7 to M9 and V6 to V8. The flow's own timing of the ECO reads +80.3 
 SS, as on release 1.3, and sign-off's slack check on the ECO's layout read +92.3 ps, the same worst path
 as release 1.3's (``g_lane[2].u_lane.pending_set`` to ``g_lane[2].u_lane.run_mask[11]``), before the
 whole run. In ``make signoff`` at 3f8e040 sign-off counted 33 changed nets against the goal of at most
-32: the router also gave new wires to ``_045707_``, which the plan does not name, so release 1.4 is not
-signed off.
+32: the router also gave new wires to ``_045707_``, which the plan does not name, so that layout was not
+signed off; section The held route gives the layout that replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,68 @@ signed off.
    * - setup at SS, hold at FF in sign-off
      - +47.2 ps, +4.0 ps
      - +92.3 ps, +6.2 ps
+
+The held route
+--------------
+
+**Cause.** The route step's first iteration left one violation, cut spacing on V3, between a new via of
+``_057239_`` (a D net that the plan routes again) at (291.177, 60.444) um and a via of ``_045707_`` at
+(291.141, 60.396) um. The router cleared it in the next iteration by moving ``_045707_``'s via to x =
+291.285 um and its M2, M3 and M4 wire with it; the router loads the wires already in the design and may
+move them to make way. A trial with ``dont_touch`` on every net outside the plan gave the same route,
+33 changed nets.
+
+**Mend (10fe39e).** For the route, each net that the plan does not name, 102,162 of them, has its wire
+set aside and the same shapes, wires and vias, in special wiring, which the router keeps clear of and
+never moves. After the route every wire goes back unchanged and the special wiring goes. The routing
+rules are then checked on the whole layout (``detailed_route -check_only`` into ``final.drc.rpt``), and a
+violation there stops the stage. A first trial kept the wires in place beside their special copies: it
+changed the plan's 32 nets alone, but the router's check at the end counted every via of the held nets
+as a cut short against its copy (1,070,420), so the wires are now set aside during the route.
+
+**Layout run.** ``make mtu-layout`` in the work tree with the change of 10fe39e, just before its commit, four threads, from release 1.3's ``final.def``
+255696bf… (the layout of ``make signoff`` at 3f8e040): the route step took 22 s, the router 10 s with
+no violation in either iteration, the check on the whole layout 3 s with no violation, and no wiring
+fault. The plan is unchanged: 12 spares, 26 nets routed again and 6 given a branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of ``make signoff`` at 3f8e040
+     - held route
+   * - nets whose DEF routing differs from release 1.3's
+     - 33, with ``_045707_``
+     - 32, the plan's
+   * - nets with new wire on M5 or M6
+     - ``net3186``
+     - ``net3186`` and ``net6702`` (both given a branch)
+   * - masks changed (``make mtu-masks``)
+     - M2 to M6, V1 to V5
+     - M2 to M6, V1 to V5
+   * - flow's setup at SS in ``func``, ``shift``, ``capture``
+     - +80.3, +197.2, +379.1 ps
+     - +80.3, +197.8, +379.1 ps
+   * - flow's hold at FF, every mode
+     - +6.7 ps
+     - +6.6 ps
+   * - ``final.def``, ``final.v`` (SHA-256)
+     - bb8421b4…, 794ec6bd…
+     - 961e7e06…, 794ec6bd…
+
+The netlist is the same, as it must be for a change of wires alone. ``make mtu-checks`` at 2efa549
+passed its five checks on this layout: scan, clocks, cells and reset from X; spares, 12 used and 888
+left; masks, ten layers changed (M5 by 0.9014 um2, V5 by 0.0054 and M6 by 0.4714), no base layer;
+the patched bench's five reset runs on the final netlist; and the proof against the patched RTL
+(``eqcheck exit 0``).
+
+**Goals at their rules' figures (63b3322).** Release 1.3's setup +92.305 ps less 2 ps and hold +6.294
+ps less 1 ps give at least +90.305 and +5.294 ps, which the configuration had rounded down to 0.0903 and
+0.0052 ns. The nets goal stays at most 32.
+
+**Sign-off.** ``signoff run --only frozen,slack,routing,goals --record`` at 2efa549 (15:43 to 16:06):
+``frozen`` passed with 32 nets rerouted and no cell changed, ``slack`` +92.305 ps setup and +6.101 ps
+hold, and every goal that it could judge passed (nets 32 of at most 32). In ``make signoff`` at 412a812 with
+``--release`` (run record *Releases*, section Release 1.4 with the held route) sign-off gave ``SIGNOFF
+PASS babbler_vlc_lp_mtu: 31 passed``, with every goal met, among them ``nets_rerouted`` 32 of at most 32,
+and ``make mtu-checks`` in the same run passed its five checks.
